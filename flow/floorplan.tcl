@@ -30,27 +30,21 @@ if {[llength $macros] != 16} {
     error "floorplan: found [llength $macros] fakeregfile_64x64 macros, not 16"
 }
 
-# Size the outline
-# The die is 3:2 and the keep-out square takes 6% of it at the northeast corner. The core is inset by
-# the margin, and cells plus macros fill 46% of the core outside the keep-out.
-set utilization 0.46
+# Fixed outline
+# The outline was sized at RTL freeze so that the synthesized cells after scan replacement plus the
+# macros fill 46% of the core outside the keep-out. The die is 3:2, the core is inset by 2.16 um, and
+# the keep-out square takes 6% of the die at the northeast corner.
 set margin 2.16
-set site_width 0.054
-set row_height 0.27
-set width 100.0
-for {set step 0} {$step < 50} {incr step} {
-    set height [expr {$width * 2.0 / 3.0}]
-    set keepout_side [expr {sqrt(0.06 * $width * $height)}]
-    set free [expr {($width - 2 * $margin) * ($height - 2 * $margin) - pow($keepout_side - $margin, 2)}]
-    set width [expr {$width * sqrt(($cell_area + $macro_area) / $utilization / $free)}]
-}
-set core_width [expr {round(($width - 2 * $margin) / $site_width) * $site_width}]
-set core_height [expr {round(($width * 2.0 / 3.0 - 2 * $margin) / $row_height) * $row_height}]
+set core_width 194.076
+set core_height 127.98
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-set keepout_side [expr {round(sqrt(0.06 * $die_width * $die_height) / $row_height) * $row_height}]
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, keep-out %.2f um square" \
-    $die_width $die_height $core_width $core_height $keepout_side]
+set keepout_side 39.69
+set free [expr {$core_width * $core_height - pow($keepout_side - $margin, 2)}]
+puts [format "floorplan: die %.3f x %.3f um (%.0f um2), core %.3f x %.3f um, keep-out %.2f um square" \
+    $die_width $die_height [expr {$die_width * $die_height}] $core_width $core_height $keepout_side]
+puts [format "floorplan: cells and macros fill %.1f%% of the core outside the keep-out" \
+    [expr {100 * ($cell_area + $macro_area) / $free}]]
 
 # Create the outline and tracks
 initialize_floorplan -site asap7sc7p5t \

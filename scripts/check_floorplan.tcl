@@ -135,6 +135,21 @@ set utilization [expr {100 * $used / $core_area}]
 item utilization [expr {$utilization >= 45.0 && $utilization <= 54.0}] \
     [format "%.1f%% of %.0f um2, wanted 46%% with 1 point below and 8 above" $utilization $core_area]
 
+# SLVT share of standard cells
+set standard 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    incr standard
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set slvt_share [expr {$standard > 0 ? 100.0 * $slvt / $standard : 100.0}]
+item slvt_share [expr {$standard > 0 && $slvt_share <= 35.0}] \
+    [format "%d of %d standard cells SLVT, %.1f%%, at most 35%%" $slvt $standard $slvt_share]
+
 # Pin sides
 proc wanted_side {name} {
     switch -regexp -- $name {

@@ -5,9 +5,9 @@ set -u
 THREADS=${THREADS:-8}
 mkdir -p build/ci
 
-# Start the bench and mutants beside the flow
-echo "ci: lock, design, bench and mutants (log build/ci/bench.log)"
-signoff run signoff/jelep_fpu.toml --only lock,design,bench,mutants --out build/signoff/ci -j 5 \
+# Start the bench, mutants and coverage beside the flow
+echo "ci: lock, design, bench, mutants and coverage (log build/ci/bench.log)"
+signoff run signoff/jelep_fpu.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 5 \
     >build/ci/bench.log 2>&1 &
 bench_pid=$!
 

@@ -32,7 +32,7 @@ echo "xcheck: elaborating $(echo $files | wc -w) RTL files from $(dirname $(echo
 # Icarus cannot read the RTL's named struct patterns, streaming operators and packed parameter arrays. Only
 # proc and opt_clean follow, because the opt passes may fold unknown values into constants. Purging
 # the internal names cuts the Icarus compile from about 95 s to 3 s.
-yosys -q -m slang -l "$XCHECK_WORK/yosys.log" -p "
+yosys -q -l "$XCHECK_WORK/yosys.log" -p "
     read_liberty -lib $LIB_DIR/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib;
     read_liberty -lib $LIB_DIR/fakeregfile_64x64.lib;
     read_slang $(echo $files) --top jelep_fpu;

@@ -50,6 +50,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains after global placement; scan_en holds them in capture in functional mode"
 
+# register-bus address bits below the word
+[[allow]]
+what = "unread_input"
+names = [
+    "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"
+]
+reason = "every register is a 32-bit word on a 4-byte boundary, so the byte offset in the address is not decoded"
+
+# register-bus write data above the first byte
+[[allow]]
+what = "unread_input"
+names = [
+    "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]",
+    "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]",
+    "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]",
+    "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+    "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]",
+    "s_axi_wstrb[2]", "s_axi_wstrb[3]"
+]
+reason = "every writable register field lies in bits 7 to 0, so only the first byte lane and its strobe are written"
+
 # reset pins
 [[crossing]]
 scheme = "reset"
