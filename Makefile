@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/jelep_fpu.toml
 export TMPDIR := /tmp
 
-.PHONY: all cases model-test bench mutants early ci check-floorplan
+.PHONY: all cases model-test bench mutants coverage early ci check-floorplan cell-count signoff
 
 all: place
 
@@ -28,6 +28,9 @@ bench:
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants -j $(THREADS)
 
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage -j $(THREADS)
+
 # floorplan and scan targets on the placed database
 check-floorplan: place
 	openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
@@ -35,6 +38,15 @@ check-floorplan: place
 # constraints and taps on the placed database
 early: place
 	$(SIGNOFF) run $(CONFIG) --early build/flow/place.odb --out build/signoff/early -j $(THREADS)
+
+# cell count of the final database against the plan
+cell-count: final
+	CELL_COUNT_DB=$(FLOW_DIR)/final.odb openroad -no_init -no_splash -exit -threads 1 scripts/cell_count.tcl
+
+# build to GDS, then the sign-off command and the project's own checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff:
+	THREADS=$(THREADS) bash scripts/signoff.sh
 
 # the test command of CI
 ci:

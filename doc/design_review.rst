@@ -83,8 +83,10 @@ Specification and Interface documents describe the fixed design.
      - Each bank arbiter keeps its priority in a register. The ECO changes
        only its next-state logic, computed a cycle ahead from registered
        values. The base loop closes with at least 50 ps of setup slack at SS.
-     - Routed base timing report of the loop endpoints at SS, which must show
-       at least 50 ps. The ``eco1`` timing run is compared with it.
+     - ``scripts/clock_report.tcl`` at SS on the routed, extracted database
+       (``make signoff`` and the clock tree, route and ECO stages), which
+       fails below 50 ps on the paths between the select, writeback-queue and
+       op-queue registers. The ``eco1`` timing run is compared with it.
    * - R6
      - Sign-off takes the macro power from the kit's Liberty, 1.345 pJ a
        transition on each of two clocks, about 5 mW a macro at 900 MHz. A
@@ -95,9 +97,9 @@ Specification and Interface documents describe the fixed design.
        Liberty's figure, above the required 1.5 mW. The grid over the macro
        rows is sized for it, with M5 straps crossing every macro several times
        and M6 and M7 straps over each bank.
-     - ``analyze_power_grid`` on the floorplan with those instance powers,
-       then sign-off IR drop on every routed run. The README states the power
-       each macro was counted with.
+     - ``make early-ir`` (``analyze_power_grid`` on the placed block with
+       those instance powers), then the sign-off ``ir`` check on every routed
+       run. The README states the power each macro was counted with.
    * - R7
      - A single round-robin pointer can starve one thread of the divider.
        With threads 0 and 1 streaming divides and the others issuing FMAs, the
@@ -121,9 +123,11 @@ Specification and Interface documents describe the fixed design.
      - moderate
      - Macro clock pins arrive at least 45 ps early at FF (about 80 ps at SS)
        and at most 200 ps early at SS.
-     - Clock tree stage report of macro clock arrival minus mean register
-       arrival at SS and FF, FF hold on the macro inputs, and the count of
-       delay cells on them, which must be zero.
+     - ``scripts/clock_report.tcl`` at SS and FF after the clock tree, route
+       and ECO stages and in ``make signoff``. It reports macro clock arrival
+       minus mean register arrival, hold on the macro inputs and the count of
+       delay cells on them, which must be zero, and fails outside the
+       window.
    * - R9
      - A synchronous reset does not reach flops behind a closed clock gate. An
        FMA stage's valid stays 1 through a reset when the stage before it held

@@ -22,6 +22,11 @@ The block is implemented flat in ASAP7 at 900 MHz with about 50,000 cells and
 16 ``fakeregfile_64x64`` macros. You find what is seen at the ports and
 registers in the Interface document, which this document does not repeat.
 
+The RTL is frozen, with the outline given under `Floorplan`_. After freeze an
+RTL change needs a reason from a timing or sign-off report, a review finding
+or a failing test, and its commit message states that reason. Functional
+changes after freeze are made as ECOs on the routed database.
+
 Targets
 -------
 
@@ -489,9 +494,9 @@ shift simulation runs a pattern through every chain.
 Floorplan
 ---------
 
-The figures in this section are derived from the planned cell area and are
-to be fixed at RTL freeze. If trial synthesis moves the cell area, you derive
-them again in the same way.
+The outline is fixed at RTL freeze. It was derived from the planned cell
+area as shown below and then sized again from the synthesized netlist, and
+``flow/floorplan.tcl`` holds the fixed figures.
 
 Outline
 ~~~~~~~
@@ -503,6 +508,27 @@ needs 23,360 um\ :sup:`2`. The keep-out takes 6% of the outline, so the
 outline is 23,360 / 0.94 = 24,850 um\ :sup:`2`. A 3:2 rectangle of that area
 is 193 um wide and 129 um tall. The keep-out square is 0.06 x 24,850 =
 1,490 um\ :sup:`2`, which is 39 um a side.
+
+The synthesized netlist at RTL freeze has 7,027 um\ :sup:`2` of standard
+cells after scan replacement. The core is inset 2.16 um from the die edge,
+its width is a whole number of 0.054 um sites and its height a whole number
+of 0.27 um rows, so the fixed outline is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Fixed at RTL freeze
+   * - Die
+     - 198.396 x 132.300 um, 26,248 um\ :sup:`2`, ratio 1.500
+   * - Core
+     - 194.076 x 127.980 um (3,594 sites x 474 rows)
+   * - Keep-out
+     - 39.69 um square at the northeast corner of the die,
+       1,575 um\ :sup:`2`, 6.00% of the die
+   * - Utilization at the floorplan
+     - 46.0% of the core outside the keep-out
 
 Macro rows
 ~~~~~~~~~~

@@ -1,4 +1,4 @@
-# Jelep-FPU flow through placement
+# Jelep-FPU flow
 
 export FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR ?= build/flow
@@ -22,14 +22,23 @@ FLOW_INPUTS_pdn = $(FLOW_DIR)/floorplan.odb flow/setup.tcl flow/pdn.tcl
 FLOW_INPUTS_scan = $(FLOW_DIR)/pdn.odb flow/setup.tcl flow/scan.tcl
 FLOW_INPUTS_gpl = $(FLOW_DIR)/scan.odb flow/setup.tcl flow/gpl.tcl flow/scan_chains.tcl constraints/func/jelep_fpu.sdc
 FLOW_INPUTS_place = $(FLOW_DIR)/gpl.odb flow/setup.tcl flow/place.tcl flow/hold_report.tcl constraints/func/jelep_fpu.sdc
+FLOW_INPUTS_cts = $(FLOW_DIR)/place.odb flow/setup.tcl flow/corners.tcl flow/cts.tcl scripts/clock_report.tcl constraints/func/jelep_fpu.sdc
+FLOW_INPUTS_route = $(FLOW_DIR)/cts.odb flow/setup.tcl flow/corners.tcl flow/route.tcl flow/extract.tcl scripts/clock_report.tcl constraints/func/jelep_fpu.sdc
+FLOW_INPUTS_eco = $(FLOW_DIR)/route.odb flow/setup.tcl flow/corners.tcl flow/eco.tcl scripts/clock_report.tcl constraints/func/jelep_fpu.sdc
 
-.PHONY: synth floorplan pdn scan gpl place flow-force
+FLOW_INPUTS_final = $(FLOW_DIR)/eco.odb flow/setup.tcl flow/final.tcl flow/timing_model.tcl constraints/func/jelep_fpu.sdc
+
+.PHONY: synth floorplan pdn scan gpl place cts route eco final flow-force
 synth: $(FLOW_DIR)/synth.odb
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 scan: $(FLOW_DIR)/scan.odb
 gpl: $(FLOW_DIR)/gpl.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
+final: $(FLOW_DIR)/final.odb
 
 # Hash the inputs
 # The stamp is rewritten only when the hash changes, so a stage reruns on a change of content, never
@@ -47,6 +56,10 @@ $(FLOW_DIR)/pdn.hash: $(FLOW_DIR)/floorplan.odb
 $(FLOW_DIR)/scan.hash: $(FLOW_DIR)/pdn.odb
 $(FLOW_DIR)/gpl.hash: $(FLOW_DIR)/scan.odb
 $(FLOW_DIR)/place.hash: $(FLOW_DIR)/gpl.odb
+$(FLOW_DIR)/cts.hash: $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/route.hash: $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/final.hash: $(FLOW_DIR)/eco.odb
 
 # Synthesize with ORFS
 $(FLOW_DIR)/synth.odb: $(FLOW_DIR)/synth.hash
@@ -75,6 +88,45 @@ $(FLOW_DIR)/gpl.odb: $(FLOW_DIR)/gpl.hash
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 	$(FLOW_RUN) -log $(FLOW_DIR)/place.log flow/place.tcl
 	$(FLOW_RUN) -log $(FLOW_DIR)/hold_report.log flow/hold_report.tcl || (rm -f $@; false)
+
+# Report a stage's clock tree and slack at SS and FF, one session a corner
+FLOW_CLOCK_REPORT = (for corner in SS FF; do \
+	    CLOCK_REPORT_DB=$(abspath $(FLOW_DIR))/$(1).odb CLOCK_REPORT_CORNER=$$corner \
+	    CLOCK_REPORT_OUT=$(abspath $(FLOW_DIR))/$(1)_clock_$$corner.rpt \
+	    $(FLOW_RUN) -log $(FLOW_DIR)/$(1)_clock_$$corner.log scripts/clock_report.tcl || exit 1; \
+	done)
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
+	$(FLOW_RUN) -log $(FLOW_DIR)/cts.log flow/cts.tcl
+	$(call FLOW_CLOCK_REPORT,cts) || (rm -f $@; false)
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
+	$(FLOW_RUN) -log $(FLOW_DIR)/route.log flow/route.tcl
+	EXTRACT_STAGE=route $(FLOW_RUN) -log $(FLOW_DIR)/route_extract.log flow/extract.tcl || (rm -f $@; false)
+	$(call FLOW_CLOCK_REPORT,route) || (rm -f $@; false)
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
+	$(FLOW_RUN) -log $(FLOW_DIR)/eco.log flow/eco.tcl
+	$(call FLOW_CLOCK_REPORT,eco) || (rm -f $@; false)
+
+# Write the final database, netlist and views, then stream the GDS with the platform's KLayout set-up
+# The LEF paths in the layer set-up count from the DEF's folder, and the register file has no layout.
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef
+FLOW_GDS = $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.hash
+	$(FLOW_RUN) -log $(FLOW_DIR)/final.log flow/final.tcl
+	(for corner in SS FF; do \
+	    VIEW_CORNER=$$corner $(FLOW_RUN) -log $(FLOW_DIR)/timing_model_$$corner.log flow/timing_model.tcl || exit 1; \
+	done) || (rm -f $@; false)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	    --output $(FLOW_DIR)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_DIR) || (rm -f $@; false)
+	GDS_ALLOW_EMPTY='fakeregfile_64x64' klayout -zz -rd design_name=jelep_fpu \
+	    -rd in_def=$(FLOW_DIR)/final.def -rd in_files="$(FLOW_GDS)" -rd seal_file= \
+	    -rd out_file=$(FLOW_DIR)/final.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py >$(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; rm -f $@; false)
 
 # Draw the placed layout and shrink it for runs/
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/picture.tcl

@@ -33,7 +33,7 @@ estimate_parasitics -placement
 # heads, so the slack below covers the whole single-cycle loop.
 set loop_registers {}
 foreach cell [all_registers -cells] {
-    if {[regexp {^(u_select|u_writeback|u_op_queue)\.} [get_full_name $cell]]} {
+    if {[regexp {^(u_select|u_writeback)\.|(^|\.)u_op_queue\.} [get_full_name $cell]]} {
         lappend loop_registers $cell
     }
 }

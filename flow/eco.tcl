@@ -1,0 +1,120 @@
+# Jelep-FPU timing ECO
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+flow_open_corners route
+flow_read_constraints_on_tree
+set block [ord::get_db_block]
+
+# Cells and layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Read the routed parasitics at each corner
+read_spef -corner SS $flow_dir/route.spef
+read_spef -corner FF $flow_dir/route.spef
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# Record every cell's master and place
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair on the routed parasitics
+# Pin swaps and buffer removal are left out, because they rewire cells that are otherwise untouched
+# and the reroute below follows only new, resized and moved cells.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 0
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -skip_buffer_removal -hold_margin 2
+set_dont_use [get_lib_cells HB*]
+
+# Legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Find the cells that changed and unroute their nets
+set added 0
+set resized 0
+set moved 0
+set nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+        incr moved
+    } else {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+puts "eco: $added cells added, $resized resized, $moved moved, [dict size $nets] nets to route again"
+set setup_after [sta::worst_slack -max]
+set hold_after [sta::worst_slack -min]
+
+# Route the changed nets
+set markers 0
+if {[dict size $nets] > 0} {
+    utl::teeStringBegin
+    detailed_route -output_drc $flow_dir/eco_drc.rpt -output_maze $flow_dir/eco_maze.log \
+        -droute_end_iter 64 -verbose 1
+    set router_log [utl::teeStringEnd]
+    set markers [lindex [regexp -all -inline {Number of violations = (\d+)} $router_log] end]
+    if {$markers eq ""} {
+        error "eco: no violation count in the detailed router's report"
+    }
+}
+if {![design_is_routed]} {
+    error "eco: some nets are not routed"
+}
+
+# Fill every row again
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+if {$markers > 0} {
+    write_db $flow_dir/eco_failed.odb
+    error "eco: $markers routing markers after the ECO"
+}
+
+# Save
+flow_save eco [list \
+    [format "routed_setup_slack_ps %.1f" $setup_before] \
+    [format "routed_hold_slack_ps %.1f" $hold_before] \
+    [format "repaired_setup_slack_ps %.1f" $setup_after] \
+    [format "repaired_hold_slack_ps %.1f" $hold_after] \
+    "cells_added $added" \
+    "cells_resized $resized" \
+    "cells_moved $moved" \
+    "nets_rerouted [dict size $nets]" \
+    "drc_markers $markers"]
