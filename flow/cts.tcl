@@ -193,11 +193,11 @@ dict for {row members} $rows {
 }
 
 # Hang each row buffer on the register tree
-# The tap is the tree net whose arrival puts the macro clock pins about 110 ps ahead of the mean
-# register arrival at SS, which is about 64 ps at FF and covers the macros' 50 ps input hold without
-# delay cells. The branch delay from tap to pins is first taken as 160 ps plus 0.3 ps an um of wire
+# The tap is the tree net whose arrival puts the macro clock pins about 140 ps ahead of the mean
+# register arrival at SS. At FF the lead is a little over half of that, which covers the macros' 50 ps
+# input hold without delay cells, and at SS it stays well below the 200 ps that the write path allows. The branch delay from tap to pins is first taken as 160 ps plus 0.3 ps an um of wire
 # to the tap, then corrected by what each round measures.
-set macro_lead 110.0
+set macro_lead 140.0
 set target [expr {$register_mean - $macro_lead}]
 set taps {}
 for {set round 1} {$round <= 3} {incr round} {

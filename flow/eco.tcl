@@ -2,8 +2,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-flow_open_corners route
-flow_read_constraints_on_tree
+flow_open eco_setup FF
+flow_read_signoff_constraints
 set block [ord::get_db_block]
 
 # Cells and layers
@@ -11,25 +11,26 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# Read the routed parasitics at each corner
-read_spef -corner SS $flow_dir/route.spef
-read_spef -corner FF $flow_dir/route.spef
-set setup_before [sta::worst_slack -max]
+# Read the routed parasitics at FF
+# Hold is repaired at the fast corner alone and with scan_en held at 0, as sign-off times it. The flow's
+# own view found 14 hold misses on the first routed database where this one finds 166, most of them
+# on scan inputs behind clock gates.
+read_spef $flow_dir/route.spef
 set hold_before [sta::worst_slack -min]
-puts [format "eco: routed setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+puts [format "eco: routed hold %.1f ps at FF" $hold_before]
 
-# Record every cell's master and place
+# Record every cell's master and place, with the cells that the setup phase resized
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+set list [open $flow_dir/eco_setup_cells.txt]
+set setup_resized [lsearch -all -inline -not [split [read $list] \n] {}]
+close $list
 
-# Repair on the routed parasitics
-# Pin swaps and buffer removal are left out, because they rewire cells that are otherwise untouched
-# and the reroute below follows only new, resized and moved cells.
+# Repair hold with the delay cells allowed
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin 0
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -skip_buffer_removal -hold_margin 2
 set_dont_use [get_lib_cells HB*]
@@ -39,7 +40,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
-            && [$inst getPlacementStatus] eq "PLACED"} {
+            && [$inst getName] ni $setup_resized && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -58,7 +59,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
         incr added
-    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    } elseif {$name in $setup_resized || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
         incr resized
     } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
         incr moved
@@ -79,7 +80,6 @@ dict for {name net} $nets {
 }
 global_route -end_incremental
 puts "eco: $added cells added, $resized resized, $moved moved, [dict size $nets] nets to route again"
-set setup_after [sta::worst_slack -max]
 set hold_after [sta::worst_slack -min]
 
 # Route the changed nets
@@ -108,11 +108,12 @@ if {$markers > 0} {
 }
 
 # Save
-flow_save eco [list \
-    [format "routed_setup_slack_ps %.1f" $setup_before] \
-    [format "routed_hold_slack_ps %.1f" $hold_before] \
-    [format "repaired_setup_slack_ps %.1f" $setup_after] \
-    [format "repaired_hold_slack_ps %.1f" $hold_after] \
+set report [open $flow_dir/eco_setup.rpt]
+set setup_lines [split [string trim [read $report]] \n]
+close $report
+flow_save eco [list {*}$setup_lines \
+    [format "routed_hold_slack_ff_ps %.1f" $hold_before] \
+    [format "repaired_hold_slack_ff_ps %.1f" $hold_after] \
     "cells_added $added" \
     "cells_resized $resized" \
     "cells_moved $moved" \

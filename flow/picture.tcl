@@ -2,9 +2,10 @@
 
 set database $::env(PICTURE_DB)
 set image $::env(PICTURE_PNG)
+set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
 read_db $database
 
-# Draw cells, macros, blockages and pins, without wires
+# Draw cells, macros, blockages and pins, and the wires of a routed database
 set script [open $image.tcl w]
 puts $script [join [list \
     "gui::fit" \
@@ -13,7 +14,7 @@ puts $script [join [list \
     "gui::set_display_controls \"Instances/*\" visible true" \
     "gui::set_display_controls \"Instances/Physical/*\" visible false" \
     "gui::set_display_controls \"Shape Types/*\" visible true" \
-    "gui::set_display_controls \"Shape Types/Routing/*\" visible false" \
+    "gui::set_display_controls \"Shape Types/Routing/*\" visible [expr {$wires ? "true" : "false"}]" \
     "gui::set_display_controls \"Misc/Instances/Blockages\" visible true" \
     "gui::set_display_controls \"Misc/Instances/Pins\" visible true" \
     "gui::set_display_controls \"Misc/Scale bar\" visible true" \

@@ -45,8 +45,13 @@ foreach net [$block getNets] {
 }
 if {$routed} {
     puts "clock_report: extracting the routed wires"
+    # The timer sees extracted parasitics only once they are read back as SPEF.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef [file join [file dirname $database] clock_report_$corner.spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
     set parasitics extracted
 } else {
     puts "clock_report: estimating wires from the placement, clock wires on M5 as the flow does"

@@ -5,11 +5,12 @@ patience = 4
 
 [vars]
 variant = "base"
+flow_dir = "build/flow"
 
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow_dir/synth.v"
+odb = "$flow_dir/final.odb"
+gds = "$flow_dir/final.gds"
 
 [[mode]]
 name = "func"

@@ -53,8 +53,8 @@ their records are in [runs/index.rst](runs/index.rst).
 | `model/` | the Python reference model and the case generator |
 | `tests/cases/` | case files written by `model/gen_cases.py` |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | synthesis settings and the floorplan, grid, scan, placement stages |
-| `scripts/` | the floorplan and scan check and the CI script |
+| `flow/` | synthesis settings and the floorplan, grid, scan, placement, clock tree, route, ECO and final stages |
+| `scripts/` | the project's own checks (floorplan and scan, scan shift, four-state reset, clock and loop report, cell count, early IR), `make signoff` and the CI script |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, review table, verification |
 | `runs/` | the table of runs and their records |
@@ -72,14 +72,18 @@ Icarus Verilog (the four-state and scan checks), Python 3 and ImageMagick
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command: lock, design, bench and mutants, the flow through global placement, the floorplan check and the early sign-off run (about 15 minutes on 8 threads) |
+| `make ci` | the test command: lock, design, bench, mutants and coverage, the flow through global placement, the floorplan check and the early sign-off run (about 15 minutes on 8 threads) |
 | `make place` | synthesis, floorplan, power grid, scan, global placement and placement into `build/flow/` |
-| `make bench` | the twelve testbench runs under `signoff` |
+| `make cts`, `make route`, `make eco` | the clock tree, routing with fill, and the timing ECO on the extracted routed database |
+| `make final` | the final database, GDS and hand-off views (`build/flow/final.gds`, `final.v`, `views/jelep_fpu.lef`, `.spef`, `.sdc`, `jelep_fpu_SS.lib`, `jelep_fpu_FF.lib`) |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make bench`, `make coverage`, `make mutants` | the testbench runs, coverage and mutants under `signoff` |
 | `make test-wbdepth` | the writeback-race run at depths 2, 4 and 6 |
 | `make cases`, `make model-test` | regenerate the cases, run the model's self-test |
-| `make picture` | draw the placed layout |
-| `make scan-shift` | shift a pattern through every scan chain of the placed netlist |
+| `make picture` | draw the placed and, once built, the final layout |
+| `make scan-shift` | shift a pattern through every scan chain (`SCAN_DB` selects the database) |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
+| `make cell-count` | standard cells of the final database against the planned 50,000 |
 | `make power-sources`, `make early-ir` | write the IR-drop feed points, estimate the drop on the placed block |
 
 `.ci/run` checks that the tools are installed and calls `make ci`. Each flow
