@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] signoff_view.tcl]
 flow_open eco_setup FF
 flow_read_signoff_constraints
 set block [ord::get_db_block]

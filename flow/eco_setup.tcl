@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] signoff_view.tcl]
 flow_open route SS
 flow_read_signoff_constraints
 flow_tighten_loop
