@@ -3,8 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] signoff_view.tcl]
-flow_open eco_setup FF
-flow_read_signoff_constraints
+flow_open_signoff eco_shift FF
 set block [ord::get_db_block]
 
 # Cells and layers
@@ -17,23 +16,24 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # own view found 14 hold misses on the first routed database where this one finds 166, most of them
 # on scan inputs behind clock gates.
 read_spef $flow_dir/route.spef
+flow_read_signoff_constraints
 set hold_before [sta::worst_slack -min]
 puts [format "eco: routed hold %.1f ps at FF" $hold_before]
 
-# Record every cell's master and place, with the cells that the setup phase resized
+# Read every cell's master and place before the ECO
 set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+set record [open $flow_dir/eco_before.txt]
+while {[gets $record line] >= 0} {
+    lassign $line name master x y
+    dict set before $name [list $master [list $x $y]]
 }
-set list [open $flow_dir/eco_setup_cells.txt]
-set setup_resized [lsearch -all -inline -not [split [read $list] \n] {}]
-close $list
+close $record
 
-# Repair hold with the delay cells allowed
-remove_fillers
+# Upsize slew drivers at FF, then repair hold with the delay cells allowed
 global_route -start_incremental
+flow_upsize_slew_drivers eco
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -skip_buffer_removal -hold_margin 2
+repair_timing -hold -skip_buffer_removal -hold_margin 5
 set_dont_use [get_lib_cells HB*]
 
 # Legalize the new and resized cells only
@@ -41,7 +41,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
-            && [$inst getName] ni $setup_resized && [$inst getPlacementStatus] eq "PLACED"} {
+            && [lindex [dict get $before $name] 1] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
         incr added
-    } elseif {$name in $setup_resized || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
         incr resized
     } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
         incr moved
@@ -109,9 +109,12 @@ if {$markers > 0} {
 }
 
 # Save
-set report [open $flow_dir/eco_setup.rpt]
-set setup_lines [split [string trim [read $report]] \n]
-close $report
+set setup_lines {}
+foreach phase {eco_setup eco_shift} {
+    set report [open $flow_dir/$phase.rpt]
+    lappend setup_lines {*}[split [string trim [read $report]] \n]
+    close $report
+}
 flow_save eco [list {*}$setup_lines \
     [format "routed_hold_slack_ff_ps %.1f" $hold_before] \
     [format "repaired_hold_slack_ff_ps %.1f" $hold_after] \

@@ -3,46 +3,56 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] signoff_view.tcl]
-flow_open route SS
-flow_read_signoff_constraints
-flow_tighten_loop
+flow_open_signoff route SS
 set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# Read the routed parasitics
+# Read the routed parasitics, then the constraints
+# The port budgets count from the register at the mean clock arrival, which the constraints find
+# when they are read, so the parasitics must be in place by then.
 read_spef $flow_dir/route.spef
+flow_read_signoff_constraints
+flow_tighten_loop
 set setup_before [sta::worst_slack -max]
 puts [format "eco_setup: routed setup %.1f ps at SS" $setup_before]
 
-# Record every cell's master
+# Record every cell's master and place for the routing phase
 set before {}
+set record [open $flow_dir/eco_before.txt w]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
+    puts $record [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+close $record
 
 # Repair setup by sizing alone
 # Buffering builds a net's tree from its global route, and the routed database does not hold one for
 # every net (RSZ-0074). Pin swaps and buffer removal would rewire cells that are otherwise untouched.
 # The incremental global route must be open while cells change, or the router's callback crashes.
+remove_fillers
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning -setup_margin 5
+
+# Upsize the drivers of pins over the slew limit
+# Register clock pins are held to 58 ps at SS. Sign-off allows 60 ps at TT, and SS reads about 4%
+# above TT on the clock leaves.
+flow_upsize_slew_drivers eco_setup 58
+set slew_violations [sta::max_slew_violation_count]
+puts "eco_setup: $slew_violations pins over the slew limit"
 set setup_after [sta::worst_slack -max]
 
-# List the resized cells for the routing phase
+# Count the resized cells
 set resized {}
 foreach inst [$block getInsts] {
     if {[dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
         lappend resized [$inst getName]
     }
 }
-set list [open $flow_dir/eco_setup_cells.txt w]
-puts $list [join $resized \n]
-close $list
 set report [open $flow_dir/eco_setup.rpt w]
-puts $report [format "routed_setup_slack_ss_ps %.1f\nrepaired_setup_slack_ss_ps %.1f\ncells_resized_ss %d" \
-    $setup_before $setup_after [llength $resized]]
+puts $report [format "routed_setup_slack_ss_ps %.1f\nrepaired_setup_slack_ss_ps %.1f\ncells_resized_ss %d\nslew_violations_ss %d" \
+    $setup_before $setup_after [llength $resized] $slew_violations]
 close $report
 puts [format "eco_setup: %d cells resized, setup %.1f ps at SS" [llength $resized] $setup_after]
 write_db $flow_dir/eco_setup.odb

@@ -24,7 +24,7 @@ FLOW_INPUTS_gpl = $(FLOW_DIR)/scan.odb flow/setup.tcl flow/gpl.tcl flow/scan_cha
 FLOW_INPUTS_place = $(FLOW_DIR)/gpl.odb flow/setup.tcl flow/place.tcl flow/hold_report.tcl constraints/func/jelep_fpu.sdc
 FLOW_INPUTS_cts = $(FLOW_DIR)/place.odb flow/setup.tcl flow/corners.tcl flow/cts.tcl constraints/func/jelep_fpu.sdc
 FLOW_INPUTS_route = $(FLOW_DIR)/cts.odb flow/setup.tcl flow/corners.tcl flow/route.tcl constraints/func/jelep_fpu.sdc
-FLOW_INPUTS_eco = $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef flow/setup.tcl flow/corners.tcl flow/signoff_view.tcl flow/eco_setup.tcl flow/eco.tcl constraints/func/jelep_fpu.sdc
+FLOW_INPUTS_eco = $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef flow/setup.tcl flow/corners.tcl flow/signoff_view.tcl flow/eco_setup.tcl flow/eco_shift.tcl flow/eco.tcl constraints/func/jelep_fpu.sdc
 
 FLOW_INPUTS_final = $(FLOW_DIR)/eco.odb flow/setup.tcl flow/final.tcl constraints/func/jelep_fpu.sdc
 
@@ -114,6 +114,7 @@ $(FLOW_DIR)/route.spef: $(FLOW_DIR)/route.odb flow/setup.tcl flow/extract.tcl
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
 	$(FLOW_RUN) -log $(FLOW_DIR)/eco_setup.log flow/eco_setup.tcl
+	$(FLOW_RUN) -log $(FLOW_DIR)/eco_shift.log flow/eco_shift.tcl
 	$(FLOW_RUN) -log $(FLOW_DIR)/eco.log flow/eco.tcl
 	$(call FLOW_CLOCK_REPORT,eco) $(call FLOW_REPORT_ONLY,eco)
 

@@ -15,6 +15,7 @@ puts $script [join [list \
     "gui::set_display_controls \"Instances/Physical/*\" visible false" \
     "gui::set_display_controls \"Shape Types/*\" visible true" \
     "gui::set_display_controls \"Shape Types/Routing/*\" visible [expr {$wires ? "true" : "false"}]" \
+    "gui::set_display_controls \"Nets/*\" visible [expr {$wires ? "true" : "false"}]" \
     "gui::set_display_controls \"Misc/Instances/Blockages\" visible true" \
     "gui::set_display_controls \"Misc/Instances/Pins\" visible true" \
     "gui::set_display_controls \"Misc/Scale bar\" visible true" \

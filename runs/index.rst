@@ -1,13 +1,17 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design. Slack is at the slow
-corner (SS, 0.63 V, 100 C) with ideal clocks and placement-estimated
-parasitics, scan flops, clock gates, 5% derates and 30 ps of setup
-uncertainty, as the placement stage reports it. Hold is at the fast corner
-with ideal clocks, before any hold repair. Overflow is the global placer's
-routing estimate, since no run has been routed yet. The register-file
-figures rest on the macro's typical-only Liberty and are estimates.
+Each row is one run of the flow on the full design. Up to placement, slack
+is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks and
+placement-estimated parasitics, scan flops, clock gates, 5% derates and
+30 ps of setup uncertainty, as the placement stage reports it, and hold is
+at the fast corner (FF) with ideal clocks, before any hold repair. From the
+clock tree on, slack and hold are read by ``scripts/clock_report.tcl`` in a
+session of one corner with the functional constraints as sign-off reads
+them: placement-estimated parasitics after the tree, extracted parasitics
+after routing. Overflow is the global router's from the route stage on. The
+register-file figures rest on the macro's typical-only Liberty and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +76,36 @@ figures rest on the macro's typical-only Liberty and are estimates.
      - not routed
      - 7,027
      - `Grid and keep-out fixes <place_4.rst>`_
+   * - cts-1
+     - 16daa38
+     - clock tree
+     - -7.4
+     - -48.6
+     - not kept
+     - n/a
+     - not routed
+     - 7,027
+     - `Clock tree and the wakeup-select loop <cts_1.rst>`_
+   * - cts-2, route-2
+     - 16daa38
+     - detailed route, fill
+     - -17.8 (extracted)
+     - -171.8
+     - -6.7
+     - 0
+     - 0
+     - 7,027
+     - `First routes <route_1.rst>`_
+   * - cts-3, route-3, eco-1, signoff-1
+     - 221a7de
+     - GDS, full sign-off run
+     - +0.04 (sign-off, SS)
+     - 0
+     - -1.3 func, -18.7 shift
+     - 0
+     - 0
+     - 7,683 (final)
+     - `First full sign-off run <signoff_1.rst>`_
 
 Cell area is the standard-cell area after scan replacement, which sets the
 outline. Trial synthesis gives the range over the five depths before scan.

@@ -89,6 +89,7 @@ item keepout_blockages [expr {[llength $missing] == 0}] "routing blockages missi
 
 # Keep-out free of shapes on M1 to M7
 set shapes 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
@@ -102,9 +103,17 @@ foreach net [$block getNets] {
             }
         }
     }
+    # A wire that enters the corner square has a point inside it.
     set wire [$net getWire]
-    if {$wire ne "NULL" && [overlaps [$wire getBBox] $k0 $k1 $k2 $k3]} {
-        incr shapes
+    if {$wire ne "NULL"} {
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} continue
+            lassign [$decoder getPoint] x y
+            if {$x > $k0 && $y > $k1} {
+                incr shapes
+            }
+        }
     }
 }
 foreach bterm [$block getBTerms] {
@@ -116,7 +125,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-item keepout_shapes [expr {$shapes == 0}] "$shapes supply, pin or wire shapes inside (a routed net counts by its bounding box)"
+item keepout_shapes [expr {$shapes == 0}] "$shapes supply, pin or wire shapes inside"
 
 # Utilization outside the keep-out
 # The outline is sized for 46% from the synthesized cells after scan replacement. Port and repair

@@ -25,17 +25,10 @@ read_db $database
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
-# Read the functional constraints as sign-off does, on the built tree
-set ::clock_tree_built 1
-utl::teeStringBegin
-read_sdc $project_root/constraints/func/jelep_fpu.sdc
-set text [utl::teeStringEnd]
-if {[regexp {not found|STA-0(3|4)[0-9][0-9]} $text]} {
-    error "clock_report: the functional constraints name objects that do not exist"
-}
-set_propagated_clock [all_clocks]
-
 # Extract a routed database, estimate a placed one
+# The port budgets count from the register at the mean clock arrival, which the constraints find when
+# they are read, so extracted parasitics are read first. The placement estimate needs the clocks
+# to tell clock nets, so it follows the constraints.
 set routed 0
 foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -54,10 +47,24 @@ if {$routed} {
     file delete $spef
     set parasitics extracted
 } else {
+    set parasitics placement
+}
+
+# Read the functional constraints as sign-off does, on the built tree
+set ::clock_tree_built 1
+utl::teeStringBegin
+read_sdc $project_root/constraints/func/jelep_fpu.sdc
+set text [utl::teeStringEnd]
+if {[regexp {not found|STA-0(3|4)[0-9][0-9]} $text]} {
+    error "clock_report: the functional constraints name objects that do not exist"
+}
+set_propagated_clock [all_clocks]
+
+# Estimate a placed database's wires
+if {$parasitics eq "placement"} {
     puts "clock_report: estimating wires from the placement, clock wires on M5 as the flow does"
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
-    set parasitics placement
 }
 
 # Return the clock latency of a pin, midway between early and late

@@ -72,6 +72,23 @@ names = [
 ]
 reason = "every writable register field lies in bits 7 to 0, so only the first byte lane and its strobe are written"
 
+# register-bus read data bits that no register drives
+[[allow]]
+what = "constant_output"
+names = [
+    "s_axi_rdata[8]", "s_axi_rdata[9]", "s_axi_rdata[10]", "s_axi_rdata[11]", "s_axi_rdata[13]",
+    "s_axi_rdata[15]", "s_axi_rdata[16]", "s_axi_rdata[19]", "s_axi_rdata[20]", "s_axi_rdata[21]",
+    "s_axi_rdata[23]", "s_axi_rdata[24]", "s_axi_rdata[26]", "s_axi_rdata[28]", "s_axi_rdata[29]",
+    "s_axi_rdata[31]"
+]
+reason = "every register field lies in bits 11 to 0 and the ID value 0x4A465055 has 0 in these bits above 7, so they always read 0"
+
+# register-bus response bit 0
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0"
+
 # reset pins
 [[crossing]]
 scheme = "reset"
