@@ -672,6 +672,47 @@ mean register arrival at FF and at most 200 ps before it at SS.
 The ``axi_clk`` gate sits near the root, so both domains share most of the
 tree.
 
+The tree is built from BUFx12 only, with its wires estimated on M5. One
+BUFx12 in each pair's channel drives that pair's four macro clock pins, and
+one BUFx12 in the middle of each row drives the pair buffers. Each row
+buffer is tapped from the tree net whose arrival puts the macros about
+140 ps ahead of the mean register arrival at SS on the placement estimate.
+Both rows are then tapped at the clock root, and on the routed layout the
+lead is about 105 to 128 ps at SS and 60 to 84 ps at FF.
+
+Timing closure
+--------------
+
+The flow repairs timing in four places: after placement, after the tree,
+on the global route and, as an ECO, on the extracted routed database. The
+first three read the functional constraints with ``scan_en`` left free and
+give the wakeup-select loop's registers 55 ps of extra setup uncertainty,
+so that the loop keeps its 50 ps margin. The ECO reads the constraints as
+sign-off does, with the parasitics read first so that the port budgets
+count from the same reference register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - ECO phase
+     - Work
+   * - Setup at SS
+     - Sizing alone, and upsizing of the drivers of pins over the 320 ps
+       slew limit and of register clock pins over 58 ps
+   * - Hold in shift at FF
+     - Hold cells with ``scan_en`` at 1
+   * - Hold in func at FF
+     - Hold cells with ``scan_en`` at 0, then legalization of the new and
+       resized cells only and detailed routing of their nets
+
+Buffering is left out of the ECO because the resizer builds a buffered
+net from its global route, which the routed database does not hold for
+every net. The kit's clock gates pass the clock only when
+``ENA + !ENA * SE`` holds, so OpenSTA stops the clock at every gate while
+``scan_en`` is held at 1. The ECO therefore reads a run-time copy of the
+sequential Liberty without that condition, as sign-off times the gates.
+
 Readiness for the ECOs
 ----------------------
 
