@@ -29,8 +29,10 @@ while {[gets $record line] >= 0} {
 }
 close $record
 
-# Upsize slew drivers at FF, then repair hold with the delay cells allowed
+# Open the incremental global route
 global_route -start_incremental
+
+# Upsize slew drivers at FF, then repair hold with the delay cells allowed
 flow_upsize_slew_drivers eco
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -skip_buffer_removal -hold_margin 5
@@ -74,12 +76,60 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The global router only routes nets that change while it is open, and the earlier phases changed
+# cells in sessions of their own. Each net is therefore cut from one pin and joined again.
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
 }
 global_route -end_incremental
+
+# Give guides to the nets that the global router left without
+# Nets that an earlier session added and whose pins share one routing cell get no guide from the
+# incremental global route. Each gets the cells around its pins on M1 to M3, as the router gives a
+# local net, and detailed routing stops if any net is still without one.
+set tech [[ord::get_db] getTech]
+set cell_size 570
+set guided 0
+set unguided {}
+dict for {name net} $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [llength [$net getGuides]] > 0} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        lappend unguided $name
+        continue
+    }
+    set box [odb::Rect] 
+    $box init [expr {[tcl::mathfunc::min {*}$xs] / $cell_size * $cell_size}] \
+        [expr {[tcl::mathfunc::min {*}$ys] / $cell_size * $cell_size}] \
+        [expr {([tcl::mathfunc::max {*}$xs] / $cell_size + 1) * $cell_size}] \
+        [expr {([tcl::mathfunc::max {*}$ys] / $cell_size + 1) * $cell_size}]
+    set m1 [$tech findLayer M1]
+    set m2 [$tech findLayer M2]
+    set m3 [$tech findLayer M3]
+    [odb::dbGuide_create $net $m1 $m2 $box 0] setIsConnectedToTerm 1
+    odb::dbGuide_create $net $m2 $m3 $box 0
+    odb::dbGuide_create $net $m3 $m2 $box 0
+    incr guided
+}
+puts "eco: gave guides to $guided local nets"
+if {[llength $unguided] > 0} {
+    error "eco: [llength $unguided] nets to route have no global route, for example [lrange $unguided 0 4]"
+}
 puts "eco: $added cells added, $resized resized, $moved moved, [dict size $nets] nets to route again"
 set hold_after [sta::worst_slack -min]
 
@@ -95,7 +145,8 @@ if {[dict size $nets] > 0} {
         error "eco: no violation count in the detailed router's report"
     }
 }
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
+    write_db $flow_dir/eco_failed.odb
     error "eco: some nets are not routed"
 }
 
