@@ -106,6 +106,16 @@ estimates.
      - 0
      - 7,683 (final)
      - `First full sign-off run <signoff_1.rst>`_
+   * - eco-2, signoff-2
+     - 9541282
+     - GDS, full sign-off run
+     - -29.0 (sign-off, SS)
+     - -231.2
+     - +1.4 func and shift
+     - 0
+     - 0
+     - 7,720 (final)
+     - `Second full sign-off run <signoff_2.rst>`_
 
 Cell area is the standard-cell area after scan replacement, which sets the
 outline. Trial synthesis gives the range over the five depths before scan.

@@ -11,17 +11,18 @@ implemented flat in ASAP7 at 900 MHz, with the RTL in SystemVerilog,
 synthesis through OpenROAD-flow-scripts and the project's own Tcl stages
 after it.
 
-![Routed layout with the power grid, run signoff-1](runs/signoff_1.png)
+![Routed layout with the power grid, run signoff-2](runs/signoff_2.png)
 
-The design is not signed off. The first full `signoff` run on the routed,
-full-size GDS (run signoff-1) passed 24 checks, among them equivalence,
-gate simulation, routing, DRC, LVS and IR drop, and failed four: hold in
-scan shift and by 1.3 ps at FF in functional mode, clock slew at TT on one
-leaf buffer, data slew on 16 pins, and the structure check for 18 constant
-register-bus outputs, which a configuration entry has since cleared. Each
-miss stands in `signoff/pending` with its figure and cause, and
-[runs/signoff_1.rst](runs/signoff_1.rst) gives the fixes that the ECO stage
-now makes.
+The design is not signed off. The latest full `signoff` run on the routed,
+full-size GDS (run signoff-2) passed 25 checks, among them equivalence with
+the RTL, gate simulation, routing, DRC, LVS, IR drop and hold in both modes
+at every corner. One timing miss remains: setup at SS misses by 29.0 ps on
+18 FMA endpoints, behind a hold delay cell that the ECO's shift phase put on
+a shared net. It stands in `signoff/pending` with the own cell-count check
+(1.21 times the plan against a 20% band), and
+[runs/signoff_2.rst](runs/signoff_2.rst) gives the cause and the fix.
+`make signoff` has run stage by stage in this form, not yet from a clean
+checkout in one go.
 
 The RTL is frozen, with the outline below fixed in `flow/floorplan.tcl`.
 After freeze an RTL change needs a reason from a report, a review finding or
@@ -29,34 +30,33 @@ a failing test, stated in its commit.
 
 ## Targets and results
 
-Measured on run signoff-1 (flow commit 221a7de) unless the run says
-otherwise. Timing is `signoff`'s, on parasitics that it extracts from the
-final layout, with 5% derates and the register file's typical-only Liberty
-derated by 10%, so every figure on a path through the macros is an
-estimate.
+Measured on run signoff-2 (commit 9541282) unless the row says otherwise.
+Timing is `signoff`'s, on parasitics that it extracts from the final layout,
+with 5% derates and the register file's typical-only Liberty derated by
+10%, so every figure on a path through the macros is an estimate.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C) | 1.111 ns, setup slack >= 0 | +0.04 ps func, +746.9 ps shift | signoff-1 |
-| Hold at SS, TT and FF | >= 0 in both modes | func +3.2 / +2.7 / -1.3 ps; shift -11.3 / -15.8 / -18.7 ps (pending) | signoff-1 |
-| Wakeup-select loop at SS | >= +50 ps | +77.1 ps | signoff-1, clock report |
-| Macro clock lead (R8) | 45 ps at FF to 200 ps at SS | 60.1 to 83.7 ps at FF, 104.5 to 127.5 ps at SS; no delay cell on a macro input | signoff-1, clock report |
-| Register clock skew, insertion | | 71.7 ps, 309.1 ps mean at SS; 53.3 ps, 184.9 ps at FF | signoff-1, clock report |
-| Clock slew at TT | <= 60 ps | 76.6 ps on one leaf (pending) | signoff-1 |
-| Independent FMAs, eight threads | >= 875 per 1000 cycles | 970 | signoff-1 |
-| Dependent FMA interval | <= 11 cycles | 8 | signoff-1 |
-| RTL coverage | >= 90% of lines and branches | passes (99.9% lines, 99.5% branches at 3a30e1c) | signoff-1 |
-| Mutants caught | 26 of 30, 14 of 20 in control | passes, 2 survivors listed in doc/verification.rst | signoff-1 |
-| Cells | about 50,000 | 54,498 synthesized, 59,986 placed (1.20 of the plan) | signoff-1, cell count |
+| Core clock at SS (0.63 V, 100 C) | 1.111 ns, setup slack >= 0 | -29.0 ps on 18 endpoints in func (pending), +746.9 ps in shift; +0.04 ps in signoff-1 | signoff-2 |
+| Hold at SS, TT and FF | >= 0 in both modes | +6.1 / +5.6 / +1.4 ps in func and in shift | signoff-2 |
+| Wakeup-select loop at SS | >= +50 ps | +77.4 ps | signoff-2, clock report |
+| Macro clock lead (R8) | 45 ps at FF to 200 ps at SS | 62.5 to 90.2 ps at FF, 118.0 to 145.4 ps at SS; no delay cell on a macro input | signoff-2, clock report |
+| Register clock skew, insertion | | 71.6 ps, 309.1 ps mean at SS; 45.3 ps, 184.9 ps at FF | signoff-2, clock report |
+| Clock slew at TT | <= 60 ps | 41.5 ps | signoff-2 |
+| Independent FMAs, eight threads | >= 875 per 1000 cycles | 970 | signoff-2 |
+| Dependent FMA interval | <= 11 cycles | 8 | signoff-2 |
+| RTL coverage | >= 90% of lines and branches | passes (99.9% lines, 99.5% branches at 3a30e1c) | signoff-2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | passes, 3 survivors listed in doc/verification.rst | signoff-2 |
+| Cells | about 50,000 | 54,498 synthesized, 60,332 placed (1.21 of the plan, pending) | signoff-2, cell count |
 | Writeback queue depth | 2 to 6, nearest 50,000 cells | 2 | trial synthesis, f47e3aa |
-| SLVT share | <= 35% of cells | 9.6% | signoff-1, floorplan check |
+| SLVT share | <= 35% of cells | 9.5% | signoff-2, floorplan check |
 | Outline | about 3:2, fixed at freeze | 198.396 x 132.300 um, 26,248 um2, ratio 1.500 | flow/floorplan.tcl |
-| Starting utilization | 46% | 46.0% at floorplan, 48.8% final (outside the keep-out) | signoff-1, floorplan check |
-| Keep-out | square of about 6% at the northeast corner, no cells, no M1 to M7 | 39.69 um, 6.00%, no cell, wire or pin inside | signoff-1, floorplan check |
-| Static IR drop | <= 2.5% per rail | 10.8 mV, 1.54% (estimate, macros at 4.99 mW each) | signoff-1 |
-| Power | | 99.4 mW, of which 79.8 mW in the 16 macros (estimate) | signoff-1 |
-| Routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass | signoff-1 |
-| Scan | 16 chains within 10% | 16 chains of 382 and 383, shift simulation passes | signoff-1, scan shift |
+| Starting utilization | 46% | 46.0% at floorplan, 48.9% final (outside the keep-out) | signoff-2, floorplan check |
+| Keep-out | square of about 6% at the northeast corner, no cells, no M1 to M7 | 39.69 um, 6.00%, no cell, wire or pin inside | signoff-2, floorplan check |
+| Static IR drop | <= 2.5% per rail | 10.8 mV, 1.54% (estimate, macros at 4.99 mW each) | signoff-2 |
+| Power | | 99.4 mW, of which 79.8 mW in the 16 macros (estimate) | signoff-2 |
+| Routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass | signoff-2 |
+| Scan | 16 chains within 10% | 16 chains of 382 and 383, shift simulation passes | signoff-2, scan shift |
 
 The IR drop counts each macro at 4.99 mW, the power that `signoff` takes
 from the register file's Liberty at 900 MHz (clock-pin energy on both
