@@ -72,7 +72,8 @@
       "+test=reset_core",
       "+test=reset_bus",
       "+test=fairness",
-      "+test=wbdepth"
+      "+test=wbdepth",
+      "+test=wakeup"
     ]
   },
   "spec": "doc/specification.rst",

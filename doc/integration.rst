@@ -28,13 +28,15 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the register-bus domain.
-You can assert either one alone, asynchronously and at any time. The pins
-drive only two-stage synchronizers, and the release is synchronized inside.
-``rst_n`` drives one synchronizer on ``clk`` for the core and one on
-``axi_clk`` that holds the register-bus readies low, and ``axi_rst_n`` drives
-one on ``axi_clk``. All other flops reset synchronously, so keep ``clk``
-running and ``axi_clk_en`` toggling while a reset is released. After a core
-reset the bus readies rise only at a register-bus edge.
+You can assert either one alone, asynchronously and at any time. Each pin
+drives only a two-stage synchronizer, which synchronizes both its fall and
+its rise, so the block enters and leaves reset at clock edges. ``rst_n`` is
+synchronized on ``clk`` and ``axi_rst_n`` on ``axi_clk``. The ports close
+four core cycles after ``rst_n`` is first sampled low, and two bus cycles
+after ``axi_rst_n`` is. All flops behind the synchronizers reset
+synchronously, so keep ``clk`` running and ``axi_clk_en`` toggling while a
+reset is asserted and released, and hold each pin low for at least two
+register-bus cycles. After a core reset the bus readies rise only at a register-bus edge.
 
 A core reset alone drops all work in flight, and the core must drop its side
 of it at the same time.

@@ -722,14 +722,39 @@ its register-bus cycle.
 Resets
 ------
 
-Both resets are asserted asynchronously and leave through two-stage
-synchronizers. While the logic behind a port is in reset the port takes
-nothing. Every ready and valid output is low from the moment its domain's
-reset pin falls until that domain leaves reset. The register bus's ready
-outputs are also low from the fall of ``rst_n`` until the core reset's
-release reaches the bus at a register-bus edge. A testbench asserts a reset
-pin between clock edges, and an edge that came before the pin fell may still
-have made a transfer.
+Both reset pins are asynchronous. Each is sampled by a two-stage
+synchronizer, so a reset takes effect at a clock edge both when the pin falls
+and when it rises, and the logic that keeps running never sees a reset change
+between edges. Every output changes only just after a rising edge of its
+clock: the ``s_axi_`` outputs after an ``axi_clk`` edge, all others after a
+``clk`` edge. While the logic behind a port is in reset the port takes
+nothing.
+
+In the bounds below, edge 1 is the first rising edge of the named clock at
+which the pin has its new level. A pin that changes within the setup window
+of that edge can make the count start one edge later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - What happens, by edge
+   * - ``rst_n`` falls
+     - ``op_ready``, ``load_ready``, ``store_valid`` and ``idiv_valid`` fall
+       at ``clk`` edge 4, and the core registers take their reset values at
+       edge 5. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall
+       at the first ``axi_clk`` edge from ``clk`` edge 3 on, so the last bus
+       transfer is made before the core registers reset.
+   * - ``axi_rst_n`` falls
+     - Every ``s_axi_`` ready and valid output falls at ``axi_clk`` edge 2,
+       and the bus state and THREAD_ENABLE take their reset values at
+       ``axi_clk`` edge 3. The core sees THREAD_ENABLE change at that edge
+       like any register write.
+
+An operation or load return taken at ``clk`` edges 1 to 4 after ``rst_n``
+falls is lost with the rest of the work in flight. Store data and integer
+results presented at those edges are ordinary transfers.
 
 .. list-table::
    :header-rows: 1
@@ -755,16 +780,17 @@ have made a transfer.
 A reset in mid-traffic has these further effects.
 
 * After a core reset alone, ``op_ready``, ``load_ready``, ``store_valid`` and
-  ``idiv_valid`` are low from the fall of ``rst_n``. The integer core gets no
+  ``idiv_valid`` are low from ``clk`` edge 4. The integer core gets no
   ``idiv_valid`` for a divide lost in the reset and must release those
   scoreboard entries itself.
 * During a core reset alone, a held write address waits with
   ``s_axi_wready`` low, and the write completes after the bus readies rise
-  again. A write to a core-domain register that completed before ``rst_n``
-  fell but acts while the core is in reset is lost.
-* During a bus reset alone, a write that completed at the last register-bus
-  edge before ``axi_rst_n`` fell still acts on a core-domain register in the
-  core cycle after that edge.
+  again. A write to a core-domain register that completed before the bus
+  readies fell but acts while the core is in reset is lost.
+* During a bus reset alone, a write that completed at ``axi_clk`` edge 1 or
+  earlier still acts on a core-domain register in the core cycle after that
+  edge. A response still owed at edge 2 can be taken at edge 2 and is
+  dropped after it.
 * After a core reset, a thread's registers hold no defined value until they
   are written. Write a register (FLOAD) before you read it.
 
@@ -778,10 +804,10 @@ in the table is the first edge at which that access can be taken.
    * - Event
      - Bound
    * - ``rst_n`` rises
-     - ``op_ready`` rises no earlier than the third ``clk`` edge after
-       ``rst_n`` rises, and is high for every thread within 4 edges.
-       ``load_ready`` rises no earlier than the third edge, and only for a
-       thread with an issued load.
+     - The core registers leave reset at ``clk`` edge 5. ``op_ready`` rises
+       no earlier than edge 5 and is high for every thread within 6 edges.
+       ``load_ready`` rises no earlier than edge 5, and only for a thread with
+       an issued load.
    * - ``axi_rst_n`` rises, core out of reset
      - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low
        through the second ``axi_clk`` edge after ``axi_rst_n`` rises and are

@@ -108,7 +108,8 @@ Module names
    * - ``jelep_clock_gate``
      - Wrapper of one ``ICGx1_ASAP7_75t_L``
    * - ``jelep_reset_sync``
-     - Two-stage reset synchronizer of ``DFFASRHQNx1_ASAP7_75t_L`` flops
+     - Two-stage reset synchronizer of ``DFFHQx4_ASAP7_75t_L`` flops,
+       synchronizing both edges of the pin
 
 Pipeline
 --------
@@ -459,24 +460,55 @@ integer result register. Their test enable is ``scan_en``.
 Resets
 ------
 
-Both resets are asserted asynchronously at the pins and leave through
-``jelep_reset_sync``. ``rst_n`` has two synchronizers, ``u_core_reset`` on
-``clk`` for the core and ``u_core_reset_axi`` on ``axi_clk`` for the bus.
-``axi_rst_n`` has one on ``axi_clk``. The synchronizer flops assert with the
-pin and stay out of the scan chains. All other flops reset synchronously,
-because ASAP7 scan flops have no asynchronous reset. Every ready and valid
-output is ANDed with its domain's in-reset signal, so a port closes within
-the cycle in which the pin falls and not at the next edge.
+Each reset pin is sampled by a ``jelep_reset_sync``, which synchronizes the
+fall of the pin as well as its rise. The pins reach nothing but the first
+stage of their synchronizer, and every other reset path is timed. An
+asynchronously asserted reset would be safe only where all the logic that it
+touches goes into reset with it. Here the bus reset alone reaches
+THREAD_ENABLE, which feeds the running core's select logic, and the core
+reset alone closes the bus readies under a running bus state machine. A reset
+that changes between edges can change a synchronous reset input within the
+setup window of those flops, and neither RTL simulation nor STA would show
+the metastable result. Ports therefore close at a clock edge, and no output
+changes between edges.
 
-The bus readies are also ANDed with the core reset from
-``u_core_reset_axi``. They therefore release at a register-bus edge and never
-before the core itself. The core-clock copy would release them in the middle
-of a bus cycle and leave too little of the bus output budget. A core reset
-alone leaves the bus state in place, so an address or data already taken
-stays held and owed B and R responses complete. A bus reset drops held
-addresses, data and owed responses. A write whose address and data were both
-taken before the bus reset still acts on the core registers, because its
-clear is already registered for the next core cycle.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Signal
+     - Clock
+     - Use
+   * - ``core_reset_request``
+     - ``clk``
+     - ``u_core_reset`` output, one cycle after the first stage
+   * - ``rst``
+     - ``clk``
+     - Two registers behind the request. Resets the core registers and
+       closes ``op_ready``, ``load_ready``, ``store_valid`` and
+       ``idiv_valid``
+   * - ``core_rst_axi``
+     - ``axi_clk``
+     - The request registered at the next ``axi_clk`` edge. Closes the bus
+       readies while the core is in reset
+   * - ``axi_rst``
+     - ``axi_clk``
+     - ``u_bus_reset`` output. Resets the bus state and THREAD_ENABLE and
+       closes every bus ready and valid
+
+``core_rst_axi`` changes one or two core cycles after the request, and
+``rst`` two cycles after it, so the bus closes before the core registers
+take their reset values and opens only after they leave reset. The core-clock
+reset itself would change the bus readies in the middle of a bus cycle.
+A core reset alone leaves the bus state in place, so an address or data
+already taken stays held and owed B and R responses complete. A bus reset
+drops held addresses, data and owed responses. A write whose address and data
+were both taken before the bus reset still acts on the core registers,
+because its clear is already registered for the next core cycle. The edge
+counts at the ports are given in the Interface document, section Resets.
+
+The synchronizer flops stay out of the scan chains. All other flops reset
+synchronously, because ASAP7 scan flops have no asynchronous reset.
 
 Every clock-gate enable in the core domain includes the core's in-reset
 signal, so that gated registers see the reset. The gate that makes
@@ -728,16 +760,50 @@ pins, power grid and clock tree unchanged.
      - Provision in the base
    * - Writeback priority
      - Each bank arbiter keeps its priority in a register. The ECO changes only
-       that register's next-state logic, which compares each bank's two queue
-       heads with the sources of their threads' waiting operations. It is
-       computed a cycle ahead from registered heads and waiting operations and
-       stays off the wakeup-select loop, which keeps its 50 ps of slack. The
-       one-hot masks sit in the select cluster beside the bank arbiters
+       that register's next-state logic, so the grant itself stays as short
+       as in the base. The logic compares the pair of heads that will compete
+       in the next cycle with the sources of the operations that will then
+       wait, as described below
    * - Back-pressure flag
      - ERROR_STATUS bits 11:8 are reserved. The ECO places the sticky bit at
        bit 8 and the thread number at bits 11:9, set from the load port's
        full condition and cleared by writing 1 to bit 8. Its flops join an
        ungated core-clock leaf and an existing scan chain
+
+The priority register of cycle n+1 must be computed from the heads of cycle
+n+1, not from the registered heads of cycle n. A bank grants one head in
+every cycle that has one, so of two heads that compete in cycle n+1 at least
+one was not a head in cycle n. It is the second entry of a queue whose head
+was granted, or an FMA, divider or load result that arrived in an empty
+queue. The base already forms these next heads: each writeback queue
+registers its next head's destination as a one-hot mask (``head_mask``) from
+a next-state that folds in the grant, the second entry and the arriving
+results, and each op queue loads its head's one-hot source masks from the
+next op through the head's clock gate. The ECO takes the next-state side of
+both registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Term, thread t, cycle n
+     - Formed from
+   * - Next writeback head
+     - The ``head_valid`` and ``head_mask`` next-state of t's writeback queue
+   * - Next waiting operation
+     - The op queue's next op while its head-gate enable is high, else its
+       registered head, with the head's valid bit
+   * - Needed
+     - The AND of the two masks is not zero and both are valid
+   * - Priority for n+1
+     - The thread whose next head is needed, where exactly one of the bank's
+       two threads has one. Otherwise the base's round-robin rule
+
+The needed term is formed twice, once with the registered op head and once
+with the next op, and the head-gate enable selects between them last. The
+enable is set by the issue, at the end of the wakeup-select loop, so the ECO
+adds about two gates behind the loop's last stage. The loop's 50 ps of setup
+slack at SS is kept for them.
 
 Local placement density near the bank arbiters and near the register bus is
 held low enough to take about 100 added cells each.

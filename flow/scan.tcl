@@ -11,7 +11,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Swap every DFFHQN for its SDFH twin
 # The platform's scan flops have QN only, like DFFHQN, so D, CLK and QN keep their nets. The reset
-# synchronizers are DFFASRHQN and stay as they are, because no scan flop has an asynchronous reset.
+# synchronizers are DFFHQx4, which has no scan twin, and stay out of the chains.
 set swapped 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

@@ -59,6 +59,10 @@ module jelep_fpu
   output logic [1:0]  s_axi_rresp
 );
 
+  logic core_reset_request;
+  logic core_run_delayed;
+  logic core_run;
+  logic bus_core_run;
   logic rst;
   logic axi_clk;
   logic axi_rst;
@@ -68,17 +72,17 @@ module jelep_fpu
   assign scan_out = '0;
 
   // Clocks and resets
-  jelep_reset_sync u_core_reset (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .in_reset(rst)
-  );
-
   jelep_clock_gate u_axi_clock_gate (
     .clk        (clk),
     .enable     (axi_clk_en),
     .test_enable(scan_en),
     .gated_clk  (axi_clk)
+  );
+
+  jelep_reset_sync u_core_reset (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .in_reset(core_reset_request)
   );
 
   jelep_reset_sync u_bus_reset (
@@ -87,12 +91,23 @@ module jelep_fpu
     .in_reset(axi_rst)
   );
 
-  // Give the bus its own view of the core reset
-  jelep_reset_sync u_core_reset_axi (
-    .clk     (axi_clk),
-    .rst_n   (rst_n),
-    .in_reset(core_rst_axi)
-  );
+  // Delay the core reset by two cycles behind the bus's view of it. The bus
+  // view changes at the next axi_clk edge, one or two core cycles after the
+  // request, so the bus closes before the core registers reset and opens only
+  // after they leave reset. The chain is held active low, so that a flop that
+  // starts at 0 reads as in reset.
+  always_ff @(posedge clk) begin
+    core_run_delayed <= ~core_reset_request;
+    core_run <= core_run_delayed;
+  end
+
+  assign rst = ~core_run;
+
+  always_ff @(posedge axi_clk) begin
+    bus_core_run <= ~core_reset_request;
+  end
+
+  assign core_rst_axi = ~bus_core_run;
 
   // Op port
   op_t push_op;

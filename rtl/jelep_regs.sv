@@ -40,11 +40,10 @@ module jelep_regs (
   logic write_response_valid;
   logic read_response_valid;
 
-  // Close the bus while the core registers are in reset. The reset inputs
-  // assert asynchronously, so the ports close within the cycle a pin falls.
-  // The core reset arrives through its own axi_clk synchronizer, because the
-  // core-clock copy releases mid bus cycle and leaves the readies too little
-  // of the 890 ps output budget.
+  // Close the bus while the core registers are in reset. Both reset inputs
+  // change at axi_clk edges only, so the state machine and the bus master
+  // see every handshake alike. The core reset arrives as its own axi_clk
+  // register, because the core-clock copy changes mid bus cycle.
   assign s_axi_awready = ~write_address_held & ~write_response_valid & ~axi_rst & ~core_rst_axi;
   assign s_axi_wready = ~write_data_held & ~write_response_valid & ~axi_rst & ~core_rst_axi;
   assign s_axi_bvalid = write_response_valid & ~axi_rst;

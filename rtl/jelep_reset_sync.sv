@@ -5,26 +5,25 @@ module jelep_reset_sync (
   output logic in_reset
 );
 
-  logic stage1_qn;
+  logic stage1_q;
+  logic stage2_q;
 
-  // The pin sets the first stage (QN low) and resets the second (QN high).
-  // QN is the inverse of D, so the first stage loads 0 and the second loads
-  // the first stage's QN with no inverter between them. in_reset asserts with
-  // the pin and falls on the second edge after release.
-  DFFASRHQNx1_ASAP7_75t_L u_stage1 (
+  // Sample the pin on both its edges, so in_reset changes only at a clock
+  // edge. The stages carry the pin's own polarity, so a stage that starts
+  // at 0 reads as in reset. DFFHQx4 is the kit's only flop with a true
+  // output, and it has no scan twin.
+  DFFHQx4_ASAP7_75t_L u_stage1 (
     .CLK(clk),
-    .D(1'b0),
-    .SETN(rst_n),
-    .RESETN(1'b1),
-    .QN(stage1_qn)
+    .D  (rst_n),
+    .Q  (stage1_q)
   );
 
-  DFFASRHQNx1_ASAP7_75t_L u_stage2 (
+  DFFHQx4_ASAP7_75t_L u_stage2 (
     .CLK(clk),
-    .D(stage1_qn),
-    .SETN(1'b1),
-    .RESETN(rst_n),
-    .QN(in_reset)
+    .D  (stage1_q),
+    .Q  (stage2_q)
   );
+
+  assign in_reset = ~stage2_q;
 
 endmodule

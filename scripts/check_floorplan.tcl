@@ -245,7 +245,7 @@ dict for {bank copies} $macros {
 item macro_rows [expr {[llength $faults] == 0}] "[llength $faults] faults [lrange $faults 0 3]"
 
 # Flops
-# Every flop is a scan flop except the reset synchronizers, whose asynchronous set has no scan twin.
+# Every flop is a scan flop except the four reset synchronizer stages.
 set scan_flops {}
 set synchronizers {}
 set plain {}
@@ -253,13 +253,13 @@ foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[string match SDFH* $name]} {
         lappend scan_flops $inst
-    } elseif {[string match DFFASRHQN* $name]} {
+    } elseif {[string match DFFHQx4* $name] && [regexp {^u_(core|bus)_reset\.u_stage[12]$} [$inst getName]]} {
         lappend synchronizers $inst
     } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $name]} {
         lappend plain "[$inst getName]:$name"
     }
 }
-item scan_flops [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
+item scan_flops [expr {[llength $plain] == 0 && [llength $scan_flops] > 0 && [llength $synchronizers] == 4}] \
     "[llength $scan_flops] scan flops, [llength $synchronizers] synchronizers, [llength $plain] others [lrange $plain 0 3]"
 
 # Follow a net through buffers and inverters to scan inputs and ports

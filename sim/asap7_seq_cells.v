@@ -7,19 +7,11 @@ module name (output reg QN, input D, input SE, input SI, input CLK); \
     QN <= SE ? !SI : !D; \
 endmodule
 
-// Flop with asynchronous set and reset
-// An unknown level on SETN or RESETN makes QN unknown, so a reset that never settles shows up as X.
-`define JELEP_DFFASRHQN(name) \
-module name (output reg QN, input D, input RESETN, input SETN, input CLK); \
-  always @(posedge CLK or negedge RESETN or negedge SETN) \
-    if (SETN === 1'b0) \
-      QN <= 1'b0; \
-    else if (RESETN === 1'b0) \
-      QN <= 1'b1; \
-    else if (SETN !== 1'b1 || RESETN !== 1'b1) \
-      QN <= 1'bx; \
-    else \
-      QN <= !D; \
+// Flop with true output
+`define JELEP_DFFHQ(name) \
+module name (output reg Q, input D, input CLK); \
+  always @(posedge CLK) \
+    Q <= D; \
 endmodule
 
 // Integrated clock gate, latch open while CLK is low
@@ -47,9 +39,9 @@ endmodule
 `JELEP_SDFH(SDFHx4_ASAP7_75t_SL)
 
 // Reset synchronizer flops
-`JELEP_DFFASRHQN(DFFASRHQNx1_ASAP7_75t_L)
-`JELEP_DFFASRHQN(DFFASRHQNx1_ASAP7_75t_R)
-`JELEP_DFFASRHQN(DFFASRHQNx1_ASAP7_75t_SL)
+`JELEP_DFFHQ(DFFHQx4_ASAP7_75t_L)
+`JELEP_DFFHQ(DFFHQx4_ASAP7_75t_R)
+`JELEP_DFFHQ(DFFHQx4_ASAP7_75t_SL)
 
 // Clock gates
 `JELEP_ICG(ICGx1_ASAP7_75t_L)

@@ -6,7 +6,7 @@ TB_PERIOD_NS ?= 1.111
 TEST ?= regs
 
 TB_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-TB_MODELS = sim/fakeregfile_64x64.sv tb/ICGx1_ASAP7_75t_L.sv tb/DFFASRHQNx1_ASAP7_75t_L.sv
+TB_MODELS = sim/fakeregfile_64x64.sv tb/ICGx1_ASAP7_75t_L.sv tb/DFFHQx4_ASAP7_75t_L.sv
 TB_FILES = tb/jelep_fpu_tb_pkg.sv tb/jelep_fpu_tb.sv
 TB_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	--x-initial unique --x-assign unique -O1 -j 4 --top-module jelep_fpu_tb -o bench

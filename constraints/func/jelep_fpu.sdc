@@ -92,9 +92,8 @@ if {[info exists ::flow_scan_free] && $::flow_scan_free} {
 # clock relation on all their paths.
 set_input_delay {*}$core_reference 0 [get_ports rst_n]
 set_input_delay {*}$bus_reference 0 [get_ports axi_rst_n]
-# Bound both asynchronous resets to one core cycle from the pin to the synchronizers' set and clear
-# pins. The timer does not trace through those arcs, so the closing of the ports in the reset cycle is
-# shown by the testbench, not here.
+# Bound both asynchronous resets to one core cycle from the pin to the first synchronizer stage, the
+# only flop that each pin reaches. Every other reset path starts at a synchronizer and is timed.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
-# Drop hold and removal from the asynchronous resets, whose assertion has no timing relation to clk.
+# Drop hold from the asynchronous resets, whose edges have no timing relation to clk.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -50,8 +50,8 @@ set_output_delay {*}$reference -min 0 $functional_outputs
 # clock relation on all their paths.
 set_input_delay {*}$reference 0 [get_ports rst_n]
 set_input_delay {*}$reference 0 [get_ports axi_rst_n]
-# Bound both asynchronous resets to one core cycle, as in functional operation. The bound covers
-# recovery at the synchronizers.
+# Bound both asynchronous resets to one core cycle from the pin to the first synchronizer stage, as
+# in functional operation.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
-# Drop hold and removal from the asynchronous resets, whose assertion has no timing relation to clk.
+# Drop hold from the asynchronous resets, whose edges have no timing relation to clk.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
