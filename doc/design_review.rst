@@ -64,11 +64,12 @@ Specification and Interface documents describe the fixed design.
        AW and W complete and their B response never comes. During a core
        reset alone the bus reads and clears registers that are held in reset.
      - serious
-     - Every ready and valid output is ANDed with its domain's asynchronously
-       asserted in-reset signal, and the synchronizer flops assert with the
-       pin. The bus readies are also low while the core is in reset, through
-       a synchronizer of ``rst_n`` on ``axi_clk``, so they release at a
-       register-bus edge.
+     - Every ready and valid output is ANDed with its domain's in-reset
+       signal, so each port closes before the logic behind it takes its reset
+       values. The bus readies are also low while the core is in reset,
+       through a register of the core reset on ``axi_clk``, so they change at
+       register-bus edges. The first plan asserted the in-reset signals
+       asynchronously. R12 replaced that with synchronized assertion.
      - Bench runs ``reset_core`` and ``reset_bus`` with traffic on every port,
        the pin asserted mid-cycle with valid high, a bus access to FLAGS
        during a core reset and an access in the first cycle after each
@@ -161,6 +162,68 @@ Specification and Interface documents describe the fixed design.
      - Trial-synthesis run record with the cell count at each candidate
        depth, and bench runs ``workload`` and ``depchain`` at the chosen
        depth.
+
+A second review of the plan, by the same method, found three more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R12
+     - The plan asserts each in-reset signal asynchronously and uses it as
+       the synchronous reset of its domain's flops. When ``axi_rst_n`` alone
+       falls just before a register-bus edge, the reset input of the
+       THREAD_ENABLE flops changes inside their setup window while the core
+       runs, so a bit can go metastable and the select logic can see two
+       values of it. When ``rst_n`` alone falls, the bus readies close in
+       mid-cycle under a running bus state machine, and the machine and its
+       master can disagree about a transfer. Neither RTL simulation nor STA
+       shows either.
+     - serious
+     - Both edges of each reset pin are synchronized, and the pins reach
+       nothing but the first synchronizer stage. Every reset signal, port
+       gate and crossing changes at a clock edge of its own domain, and the
+       bus sees the core reset as an ``axi_clk`` register. The core reset is
+       held two cycles behind it, so the bus closes first.
+     - Bench rule on every run that every output changes only at an edge of
+       its clock, and runs ``reset_core`` and ``reset_bus`` with the edge
+       counts of the Interface. The rule fails on the earlier RTL. Sign-off
+       crossings with the reset scheme on the final netlist.
+   * - R13
+     - The writeback-priority ECO was to compute each bank's priority a cycle
+       ahead from the registered queue heads. A bank grants one head in every
+       cycle that has one, so of two heads that compete in cycle n+1 at
+       least one was not a head in cycle n. With both queues empty in cycle
+       n, a needed FMA result for thread 0 and an unneeded load return for
+       thread 1 both arrive, and thread 1 can win.
+     - serious
+     - The ECO takes the next-state side of the writeback head masks and of
+       the op-queue head masks, which already fold in the grant, the second
+       entries and the arriving results. Its rule and timing are in the
+       Specification, section Readiness for the ECOs. The base needs no
+       change.
+     - Not built yet. The ``eco1`` bench gets a directed run of this case, and
+       the loop's 50 ps at SS in the base timing is kept for the ECO's two
+       added gates.
+   * - R14
+     - Where woken threads and threads that were only passed over share one
+       priority class, a lost bank grant stretches the dependent FMA
+       interval. Thread 0 runs a chain and threads 1 to 7 always have an FMA
+       ready. A load return of thread 1 wins bank 0 in the cycle that would
+       wake thread 0, and when thread 0 is woken one cycle later the six
+       passed-over threads go first, so the interval is 15 cycles.
+     - serious
+     - Already handled. Only woken threads join the priority class, and only
+       the one ordinary thread passed over when a woken thread is picked is
+       promoted, so a woken thread competes only with other woken threads
+       and the threads promoted in their place.
+     - Bench run ``wakeup``, which sweeps the load return of thread 1 over
+       every cycle offset against thread 0's chain.
 
 The reviewers also worked through these points and found them sound: the
 outline (about 193 um by 129 um at 46%), the two macro rows (about 107 um each

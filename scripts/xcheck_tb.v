@@ -4,6 +4,7 @@
 module xcheck_tb;
 
   localparam integer RESET_CYCLES = 8;
+  localparam integer CLOSE_CYCLES = 5;
   localparam integer IDLE_CYCLES = 20;
   localparam integer TAIL_CYCLES = 40;
   localparam integer TIMEOUT_CYCLES = 2000;
@@ -307,7 +308,12 @@ module xcheck_tb;
       if (cycle == 1) begin
         rst_n = 1'b0;
         axi_rst_n = 1'b0;
+      end
+
+      // Judge the outputs once the synchronized resets have closed every port
+      if (cycle == 1 + CLOSE_CYCLES) begin
         checking = 1;
+        $display("xcheck: checking outputs from cycle %0d", cycle);
       end
       if (cycle == 1 + RESET_CYCLES) begin
         rst_n = 1'b1;
@@ -344,7 +350,7 @@ module xcheck_tb;
     wait (taken == OPERATIONS && loads_returned == 2 && stores_seen == 1 && divides_seen == 1 && bus_step == 3);
     $display("xcheck: all operations and accesses done at cycle %0d", cycle);
     repeat (TAIL_CYCLES) @(posedge clk);
-    $display("xcheck: PASS, no unknown control output in %0d cycles from the fall of the resets", checked);
+    $display("xcheck: PASS, no unknown control output in %0d cycles from the closing of the ports", checked);
     $finish;
   end
 
