@@ -74,7 +74,8 @@ Specification and Interface documents describe the fixed design.
        the pin asserted mid-cycle with valid high, a bus access to FLAGS
        during a core reset and an access in the first cycle after each
        release. The bench checks at every edge that each ready and valid
-       output closed by a reset is low while that reset pin is low.
+       output closed by a reset is low from its closing edge until its
+       opening edge, as the Interface counts them.
    * - R5
      - The writeback-priority ECO puts a compare of queue heads against
        waiting sources in front of the bank arbiters, inside the single-cycle
@@ -82,8 +83,9 @@ Specification and Interface documents describe the fixed design.
        zero slack, and the ECO can neither re-pipeline nor exceed 3% of cells.
      - serious
      - Each bank arbiter keeps its priority in a register. The ECO changes
-       only its next-state logic, computed a cycle ahead from registered
-       values. The base loop closes with at least 50 ps of setup slack at SS.
+       only its next-state logic, computed a cycle ahead from next-state
+       values (R13). The base loop closes with at least 50 ps of setup slack
+       at SS.
      - ``scripts/clock_report.tcl`` at SS on the routed, extracted database
        (``make signoff`` and the clock tree, route and ECO stages), which
        fails below 50 ps on the paths between the select, writeback-queue and
@@ -192,8 +194,12 @@ A second review of the plan, by the same method, found three more cases.
        held two cycles behind it, so the bus closes first.
      - Bench rule on every run that every output changes only at an edge of
        its clock, and runs ``reset_core`` and ``reset_bus`` with the edge
-       counts of the Interface. The rule fails on the earlier RTL. Sign-off
-       crossings with the reset scheme on the final netlist.
+       counts of the Interface, each with the pin falling just after and just
+       before an edge. On the earlier RTL the bench fails at the first
+       release, which opens ``op_ready`` early, and with that window set
+       aside both reset runs fail the edge rule (``op_ready`` and
+       ``s_axi_wready`` change between edges). Sign-off crossings, reset
+       scheme, on the final netlist.
    * - R13
      - The writeback-priority ECO was to compute each bank's priority a cycle
        ahead from the registered queue heads. A bank grants one head in every

@@ -769,8 +769,8 @@ results presented at those edges are ordinary transfers.
        ERROR_STATUS. Operations, loads and stores in flight are lost.
        Register contents become undefined.
      - THREAD_ENABLE, the bus state. A write address or write data already
-       taken stays held, and a read or write response already owed is still
-       given
+       taken stays held, and a read or write response already owed is given
+       as usual during the reset
    * - ``axi_rst_n`` alone
      - The bus state machine and THREAD_ENABLE. Owed responses are dropped,
        and a write with only AW or only W taken is dropped. A write with both
@@ -787,10 +787,11 @@ A reset in mid-traffic has these further effects.
   ``s_axi_wready`` low, and the write completes after the bus readies rise
   again. A write to a core-domain register that completed before the bus
   readies fell but acts while the core is in reset is lost.
-* During a bus reset alone, a write that completed at ``axi_clk`` edge 1 or
-  earlier still acts on a core-domain register in the core cycle after that
-  edge. A response still owed at edge 2 can be taken at edge 2 and is
-  dropped after it.
+* During a bus reset alone, the bus still makes transfers up to
+  ``axi_clk`` edge 2. A write that completed at edge 2 or earlier still acts
+  on a core-domain register in the core cycle after its edge. A response
+  that is not taken by edge 2 is dropped, and so is the response to a
+  transfer made at edge 2.
 * After a core reset, a thread's registers hold no defined value until they
   are written. Write a register (FLOAD) before you read it.
 
@@ -804,10 +805,10 @@ in the table is the first edge at which that access can be taken.
    * - Event
      - Bound
    * - ``rst_n`` rises
-     - The core registers leave reset at ``clk`` edge 5. ``op_ready`` rises
-       no earlier than edge 5 and is high for every thread within 6 edges.
-       ``load_ready`` rises no earlier than edge 5, and only for a thread with
-       an issued load.
+     - The core registers leave reset at ``clk`` edge 5, and ``op_ready``
+       rises there for every thread, so the first operation is taken at edge
+       6. ``load_ready`` rises no earlier than edge 5, and only for a thread
+       with an issued load.
    * - ``axi_rst_n`` rises, core out of reset
      - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low
        through the second ``axi_clk`` edge after ``axi_rst_n`` rises and are

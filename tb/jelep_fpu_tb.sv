@@ -17,6 +17,15 @@ module jelep_fpu_tb;
   localparam int FILL_LOAD = 5;
   localparam int FILL_SHORT_IDIV = 6;
   localparam int FILL_LOADS_FMA = 7;
+  localparam int STORE_READY_HIGH = 0;
+  localparam int STORE_READY_RANDOM = 1;
+  localparam int STORE_READY_QUARTER = 2;
+  localparam int STORE_READY_LOW = 3;
+  localparam int STORE_READY_BY_RUN = 4;
+  localparam int PORT_OPEN = 0;
+  localparam int PORT_CLOSED = 1;
+  localparam int PORT_EITHER = 2;
+  localparam int WAKEUP_OFFSETS = 16;
 
   // Run settings
   real period_ns = 1.111;
@@ -136,6 +145,8 @@ module jelep_fpu_tb;
   bit axi_edge_now = 1'b0;
   longint last_axi_edge = 0;
   bit checks_on = 1'b0;
+  realtime clk_rise_time = 0.0;
+  realtime axi_rise_time = 0.0;
   bit failed = 1'b0;
   bit run_started = 1'b0;
   bit run_finished = 1'b0;
@@ -164,7 +175,7 @@ module jelep_fpu_tb;
   int load_gap_percent = 0;
   int load_stray_percent = 0;
   bit load_hold [THREADS];
-  int store_ready_mode = 0;
+  int store_ready_mode = STORE_READY_HIGH;
   int filler_kind [THREADS];
   int filler_count [THREADS];
   bit filler_on = 1'b0;
@@ -184,12 +195,35 @@ module jelep_fpu_tb;
   longint thread_last_store [THREADS];
   longint thread_idiv [THREADS];
   longint fload_taken [THREADS];
+  longint thread_returns [THREADS];
   bit log_fma = 1'b0;
   longint fma_edges [$];
   bit log_chain = 1'b0;
   int chain_thread = 0;
   longint chain_edges [$];
   stream_op_t chain_ops [$];
+  longint last_store_edge = 0;
+  longint last_divide_edge = 0;
+  int last_divide_thread = 0;
+
+  // Load returns of the wakeup run, placed after thread-0 FMA acceptances
+  bit wakeup_on = 1'b0;
+  int wakeup_delay = 0;
+  longint wakeup_return_edges [$];
+  longint wakeup_returns_placed = 0;
+  bit wakeup_placing = 1'b0;
+
+  // Reset edges as the monitor counts them, edge 1 being the first edge at which a pin has its new level
+  bit rst_n_sampled = 1'b1;
+  bit axi_rst_n_sampled = 1'b1;
+  longint core_fall_edge = 0;
+  longint core_rise_edge = 0;
+  longint core_bus_close_edge = 0;
+  int core_rise_bus_edges = 0;
+  longint bus_fall_edge = 0;
+  longint bus_rise_edge = 0;
+  int bus_fall_edges = 0;
+  int bus_rise_edges = 0;
 
   // Port rules
   bit quiet_expected = 1'b0;
@@ -216,7 +250,6 @@ module jelep_fpu_tb;
   logic [1:0] b_wait_resp = '0;
   bit r_waiting = 1'b0;
   logic [33:0] r_wait_value = '0;
-  longint bus_settled_edge = 0;
   int bready_delay_max = 0;
 
   // Failure and pass
@@ -233,7 +266,11 @@ module jelep_fpu_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     drive_delay_ns = period_ns / 4.0;
     forever begin
-      #(period_ns / 2.0) clk = 1'b1;
+      #(period_ns / 2.0);
+      clk_rise_time = $realtime;
+      if (axi_clk_en)
+        axi_rise_time = $realtime;
+      clk = 1'b1;
       #(period_ns / 2.0) clk = 1'b0;
     end
   end
@@ -272,12 +309,16 @@ module jelep_fpu_tb;
     axi_edge_now = axi_clk_en;
     if (axi_edge_now)
       last_axi_edge = edge_count;
-    if (edge_count == 2)
+    count_reset_edges();
+
+    // Judge outputs from clk edge 7, after the bus state of the time-zero reset settles at edge 6
+    if (edge_count == 7)
       checks_on = 1'b1;
     if (edge_count > edge_limit)
       fail($sformatf("watchdog: the run passed %0d clk edges", edge_limit));
     if (checks_on && !failed)
       sample_edge();
+    apply_resets();
   end
 
   task automatic sample_edge();
@@ -290,6 +331,127 @@ module jelep_fpu_tb;
     if (axi_edge_now)
       sample_bus();
   endtask
+
+  // Port-edge rule
+  function automatic void check_port_edge(string port, bit bus_port);
+    if (!checks_on || failed)
+      return;
+    if ($realtime != clk_rise_time)
+      fail($sformatf("port-edge rule: %s changed at %0.3f ns, between clk edges (the last rose at %0.3f ns)",
+                     port, $realtime, clk_rise_time));
+    else if (bus_port && $realtime != axi_rise_time)
+      fail($sformatf("port-edge rule: %s changed at the clk edge at %0.3f ns, which is not an axi_clk edge", port, $realtime));
+  endfunction
+
+  always @(op_ready) check_port_edge("op_ready", 1'b0);
+  always @(load_ready) check_port_edge("load_ready", 1'b0);
+  always @(store_valid) check_port_edge("store_valid", 1'b0);
+  always @(store_thread) check_port_edge("store_thread", 1'b0);
+  always @(store_data) check_port_edge("store_data", 1'b0);
+  always @(idiv_valid) check_port_edge("idiv_valid", 1'b0);
+  always @(idiv_thread) check_port_edge("idiv_thread", 1'b0);
+  always @(idiv_rd) check_port_edge("idiv_rd", 1'b0);
+  always @(idiv_data) check_port_edge("idiv_data", 1'b0);
+  always @(scan_out) check_port_edge("scan_out", 1'b0);
+  always @(s_axi_awready) check_port_edge("s_axi_awready", 1'b1);
+  always @(s_axi_wready) check_port_edge("s_axi_wready", 1'b1);
+  always @(s_axi_bvalid) check_port_edge("s_axi_bvalid", 1'b1);
+  always @(s_axi_bresp) check_port_edge("s_axi_bresp", 1'b1);
+  always @(s_axi_arready) check_port_edge("s_axi_arready", 1'b1);
+  always @(s_axi_rvalid) check_port_edge("s_axi_rvalid", 1'b1);
+  always @(s_axi_rdata) check_port_edge("s_axi_rdata", 1'b1);
+  always @(s_axi_rresp) check_port_edge("s_axi_rresp", 1'b1);
+
+  // Count the edges of each reset pin
+  function automatic void count_reset_edges();
+    if (!rst_n && rst_n_sampled) begin
+      core_fall_edge = edge_count;
+      core_rise_edge = 0;
+      core_bus_close_edge = 0;
+      core_rise_bus_edges = 0;
+    end
+    if (rst_n && !rst_n_sampled) begin
+      if (edge_count < core_fall_edge + 4)
+        fail("bench error: rst_n was low at fewer than four clk edges");
+      core_rise_edge = edge_count;
+    end
+    rst_n_sampled = rst_n;
+    if (!axi_edge_now)
+      return;
+
+    if (!rst_n && core_bus_close_edge == 0 && edge_count >= core_fall_edge + 2)
+      core_bus_close_edge = edge_count;
+    if (rst_n && core_rise_edge != 0)
+      core_rise_bus_edges++;
+
+    if (!axi_rst_n && axi_rst_n_sampled) begin
+      bus_fall_edge = edge_count;
+      bus_fall_edges = 0;
+      bus_rise_edges = 0;
+    end
+    if (axi_rst_n && !axi_rst_n_sampled) begin
+      if (bus_fall_edges < 3)
+        fail("bench error: axi_rst_n was low at fewer than three register-bus edges");
+      bus_rise_edge = edge_count;
+    end
+    if (!axi_rst_n)
+      bus_fall_edges++;
+    else if (bus_rise_edge != 0)
+      bus_rise_edges++;
+    axi_rst_n_sampled = axi_rst_n;
+  endfunction
+
+  // State of the core ports at this edge
+  function automatic int core_port_state();
+    if (core_fall_edge == 0 || edge_count < core_fall_edge + 4)
+      return PORT_OPEN;
+    if (core_rise_edge == 0 || edge_count <= core_rise_edge + 3)
+      return PORT_CLOSED;
+    return PORT_OPEN;
+  endfunction
+
+  // State of the bus readies at this register-bus edge
+  function automatic int bus_ready_state();
+    int core_side = PORT_OPEN;
+    int bus_side = bus_valid_state();
+
+    if (core_bus_close_edge != 0 && edge_count > core_bus_close_edge) begin
+      if (core_rise_edge == 0 || core_rise_bus_edges <= 2)
+        core_side = PORT_CLOSED;
+      else if (core_rise_bus_edges == 3)
+        core_side = PORT_EITHER;
+    end
+    if (core_side == PORT_CLOSED || bus_side == PORT_CLOSED)
+      return PORT_CLOSED;
+    if (core_side == PORT_EITHER || bus_side == PORT_EITHER)
+      return PORT_EITHER;
+    return PORT_OPEN;
+  endfunction
+
+  // State of the bus ready and valid outputs that only the bus reset closes
+  function automatic int bus_valid_state();
+    if (!axi_rst_n_sampled)
+      return (bus_fall_edges >= 3) ? PORT_CLOSED : PORT_OPEN;
+    if (bus_rise_edge != 0 && bus_rise_edges <= 2)
+      return PORT_CLOSED;
+    if (bus_rise_edge != 0 && bus_rise_edges == 3)
+      return PORT_EITHER;
+    return PORT_OPEN;
+  endfunction
+
+  // Drop what each reset loses, after the last edge that still transfers
+  function automatic void apply_resets();
+    if (core_fall_edge != 0 && core_rise_edge == 0 && edge_count == core_fall_edge + 3)
+      forget_core_state();
+    if (axi_edge_now && !axi_rst_n && bus_fall_edges == 2) begin
+      aw_held = 0;
+      w_held = 0;
+      writes_owed = 0;
+      reads_owed = 0;
+      b_waiting = 1'b0;
+      r_waiting = 1'b0;
+    end
+  endfunction
 
   // Check that no output is unknown
   function automatic void check_known();
@@ -307,15 +469,46 @@ module jelep_fpu_tb;
       fail("s_axi_rdata or s_axi_rresp is unknown while s_axi_rvalid is high");
   endfunction
 
-  // Check that no port takes anything while its logic is in reset
+  // Check that each port is closed from its edge after a reset pin falls until its edge after the pin rises
   function automatic void check_reset_closed();
-    if (!rst_n && (op_ready != 0 || load_ready != 0 || store_valid || idiv_valid))
-      fail($sformatf("core in reset: op_ready %02h, load_ready %02h, store_valid %b, idiv_valid %b, expected all low",
-                     op_ready, load_ready, store_valid, idiv_valid));
-    if (!rst_n && (s_axi_awready || s_axi_wready || s_axi_arready))
-      fail("core in reset: a register-bus ready output is high");
-    if (!axi_rst_n && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
-      fail("register bus in reset: a register-bus ready or valid output is high");
+    logic [7:0] expected_ready = 8'hFF;
+    string position = $sformatf("clk edge %0d after rst_n fell", edge_count - core_fall_edge + 1);
+
+    if (core_rise_edge != 0)
+      position = {position, $sformatf(" and %0d after it rose", edge_count - core_rise_edge + 1)};
+    if (core_port_state() == PORT_CLOSED && (op_ready != 0 || load_ready != 0 || store_valid || idiv_valid))
+      fail($sformatf("core reset: op_ready %02h, load_ready %02h, store_valid %b, idiv_valid %b at %s, expected all low",
+                     op_ready, load_ready, store_valid, idiv_valid, position));
+
+    // Every thread is ready by clk edge 6 after the release, unless a divide filled its slot at edge 5
+    if (core_rise_edge != 0 && edge_count == core_rise_edge + 5) begin
+      if (last_divide_edge == edge_count - 1)
+        expected_ready[last_divide_thread] = 1'b0;
+      if ((op_ready & expected_ready) != expected_ready)
+        fail($sformatf("core reset: op_ready is %02h at clk edge 6 after rst_n rose, expected %02h", op_ready, expected_ready));
+    end
+
+    if (!axi_edge_now)
+      return;
+    if (bus_ready_state() == PORT_CLOSED && (s_axi_awready || s_axi_wready || s_axi_arready))
+      fail($sformatf("reset: s_axi_awready %b, s_axi_wready %b, s_axi_arready %b at a register-bus edge where they must be low (%s)",
+                     s_axi_awready, s_axi_wready, s_axi_arready, reset_position()));
+    if (bus_valid_state() == PORT_CLOSED && (s_axi_bvalid || s_axi_rvalid))
+      fail($sformatf("bus reset: s_axi_bvalid %b, s_axi_rvalid %b at a register-bus edge where they must be low (%s)",
+                     s_axi_bvalid, s_axi_rvalid, reset_position()));
+  endfunction
+
+  function automatic string reset_position();
+    string text = $sformatf("clk edge %0d", edge_count);
+    if (core_fall_edge != 0 && (core_rise_edge == 0 || core_rise_bus_edges <= 4))
+      text = {text, $sformatf(", rst_n fell before clk edge %0d", core_fall_edge)};
+    if (core_rise_edge != 0 && core_rise_bus_edges <= 4)
+      text = {text, $sformatf(", register-bus edge %0d after rst_n rose", core_rise_bus_edges)};
+    if (!axi_rst_n_sampled)
+      text = {text, $sformatf(", register-bus edge %0d after axi_rst_n fell", bus_fall_edges)};
+    else if (bus_rise_edge != 0 && bus_rise_edges <= 4)
+      text = {text, $sformatf(", register-bus edge %0d after axi_rst_n rose", bus_rise_edges)};
+    return text;
   endfunction
 
   function automatic void sample_op_port();
@@ -357,6 +550,8 @@ module jelep_fpu_tb;
       expect_idiv.rd = op.rd;
       expect_idiv.data = op.data;
       idiv_expected[t].push_back(expect_idiv);
+      last_divide_edge = edge_count;
+      last_divide_thread = t;
     end
     if (is_fma_class(op.code) && log_fma)
       fma_edges.push_back(edge_count);
@@ -380,6 +575,7 @@ module jelep_fpu_tb;
     void'(load_queue[t].pop_front());
     loads_outstanding[t]--;
     loads_returned++;
+    thread_returns[t]++;
   endfunction
 
   function automatic void sample_store_port();
@@ -410,6 +606,7 @@ module jelep_fpu_tb;
     stores_seen++;
     thread_stores[t]++;
     thread_last_store[t] = edge_count;
+    last_store_edge = edge_count;
   endfunction
 
   function automatic void sample_idiv_port();
@@ -432,7 +629,7 @@ module jelep_fpu_tb;
 
   // Register-bus handshakes and response rules
   function automatic void sample_bus();
-    bit settled = rst_n && axi_rst_n && bus_settled_edge != 0 && edge_count >= bus_settled_edge;
+    bit settled = bus_ready_state() == PORT_OPEN;
 
     if (b_waiting && (!s_axi_bvalid || s_axi_bresp != b_wait_resp))
       fail("s_axi_bvalid fell or s_axi_bresp changed before the response was taken");
@@ -657,11 +854,40 @@ module jelep_fpu_tb;
     drive_op(streams.ops[chosen][0], 1'b1);
   endfunction
 
+  // Offer thread 1's next load data at the scheduled edge, set from each thread-0 FMA the op port takes
+  function automatic void place_wakeup_return();
+    longint next_edge = edge_count + 1;
+
+    if (op_valid && op_thread == 3'd0 && op_ready[0] && is_fma_class(op_code))
+      wakeup_return_edges.push_back(next_edge + wakeup_delay);
+    while (wakeup_return_edges.size() != 0 && wakeup_return_edges[0] < next_edge)
+      void'(wakeup_return_edges.pop_front());
+    load_valid = 1'b0;
+    wakeup_placing = 1'b1;
+    if (wakeup_return_edges.size() == 0 || wakeup_return_edges[0] != next_edge)
+      return;
+    void'(wakeup_return_edges.pop_front());
+    if (!load_ready[1] || load_queue[1].size() == 0)
+      return;
+    load_valid = 1'b1;
+    load_thread = 3'd1;
+    load_data = load_queue[1][0];
+    wakeup_returns_placed++;
+  endfunction
+
+  // The op driver also places the wakeup returns, so that it sees this cycle's offer
   initial begin
     forever begin
       next_drive();
-      if (stream_driver_on)
+      if (stream_driver_on) begin
         drive_streams();
+        if (wakeup_on)
+          place_wakeup_return();
+        else if (wakeup_placing) begin
+          load_valid = 1'b0;
+          wakeup_placing = 1'b0;
+        end
+      end
     end
   end
 
@@ -712,10 +938,11 @@ module jelep_fpu_tb;
     forever begin
       next_drive();
       case (store_ready_mode)
-        0: store_ready = 1'b1;
-        1: store_ready = 1'($urandom_range(1));
-        2: store_ready = (edge_count % 4) == 0;
-        default: store_ready = 1'b0;
+        STORE_READY_HIGH: store_ready = 1'b1;
+        STORE_READY_RANDOM: store_ready = 1'($urandom_range(1));
+        STORE_READY_QUARTER: store_ready = (edge_count % 4) == 0;
+        STORE_READY_LOW: store_ready = 1'b0;
+        default: ;
       endcase
     end
   end
@@ -1038,7 +1265,7 @@ module jelep_fpu_tb;
     op_stray_percent = 50;
     load_gap_percent = 30;
     load_stray_percent = 30;
-    store_ready_mode = 1;
+    store_ready_mode = STORE_READY_RANDOM;
     bready_delay_max = 2;
     first_illegal_thread = -1;
     run_case_file("mix.hex", edge_limit / 2);
@@ -1600,39 +1827,52 @@ module jelep_fpu_tb;
     wait_streams_done("regs divide slot", 500);
   endtask
 
-  // Check every output that the core domain closes
-  function automatic void expect_core_closed(string when);
-    if (op_ready != 0 || load_ready != 0 || store_valid || idiv_valid || s_axi_awready || s_axi_wready || s_axi_arready)
-      fail($sformatf("%s: op_ready %02h load_ready %02h store_valid %b idiv_valid %b awready %b wready %b arready %b, expected all low",
-                     when, op_ready, load_ready, store_valid, idiv_valid, s_axi_awready, s_axi_wready, s_axi_arready));
-  endfunction
-
-  // Assert rst_n between clock edges
-  task automatic fall_core_reset();
-    @(posedge clk);
-    #(period_ns * 0.45);
+  // Drop rst_n from a drive slot, just before the next clk edge or just after it, and give clk edge 1
+  task automatic drop_core_reset(bit late, output longint fall);
+    if (late) begin
+      #(period_ns * 0.65);
+    end else begin
+      @(posedge clk);
+      #(period_ns * 0.1);
+    end
     rst_n = 1'b0;
-    bus_settled_edge = 0;
-    forget_core_state();
-    #(period_ns * 0.1);
-    expect_core_closed("just after rst_n fell");
+    fall = edge_count + 1;
+    if (late)
+      $display("reset_core: rst_n fell at %0.3f ns, just before clk edge %0d", $realtime, fall);
+    else
+      $display("reset_core: rst_n fell at %0.3f ns, just after clk edge %0d", $realtime, fall - 1);
   endtask
 
-  // Core reset alone
-  task automatic test_reset_core();
-    logic [31:0] data;
-    longint release_edge;
+  // Register-bus edge n counted from a first edge, n = 1 at the first
+  function automatic longint bus_edge_number(longint first, longint at);
+    return (at - first) / 2 + 1;
+  endfunction
+
+  // Core reset alone, with traffic on every port into it and out of it
+  task automatic test_reset_core(bit late);
+    stream_op_t first_load = make_op(0, OP_FLOAD, 1, 0, 0, 0);
+    longint fall = 0;
+    longint close;
+    longint release_edge = 0;
+    longint bus_rise = 0;
+    longint address_edge = 0;
+    longint read_edge = 0;
+    longint answer_edge = 0;
+    longint held_read_edge = 0;
+    longint data_edge = 0;
+    longint op_edge = 0;
+    longint load_edge = 0;
+    bit op_at_edge_4 = 1'b0;
+    bit load_at_edge_4 = 1'b0;
+    bit data_offered = 1'b0;
     bit read_done = 1'b0;
     bit write_done = 1'b0;
-    bit op_done = 1'b0;
-    bit address_done = 1'b0;
-    bit data_done = 1'b0;
-    bit load_done = 1'b0;
-    longint read_taken = 0;
-    stream_op_t first_load = make_op(0, OP_FLOAD, 1, 0, 0, 0);
+    int target;
+    int waited = 0;
 
     $display("reset_core: traffic on every port");
     write_register(ADDR_THREAD_ENABLE, 32'h7F);
+    write_register(flags_address(0), 32'h1F);
     for (int t = 0; t < 7; t++) begin
       prime_registers(t);
       filler_kind[t] = (t % 3 == 0) ? FILL_IDIV : FILL_FMA_LOAD;
@@ -1640,141 +1880,239 @@ module jelep_fpu_tb;
       push_store(t, 12);
     end
     filler_on = 1'b1;
-    store_ready_mode = 1;
+    store_ready_mode = STORE_READY_RANDOM;
     load_gap_percent = 20;
     stream_driver_on = 1'b1;
     load_driver_on = 1'b1;
     wait_edges(300);
+    expect_register(flags_address(0), 32'h01, "FLAGS of thread 0 before the core reset");
 
-    // Keep every valid high and the bus busy into the reset
+    // Hold a load of thread 1 and a store at the ports
+    load_hold[1] = 1'b1;
+    push_store(2, 24);
+    store_ready_mode = STORE_READY_LOW;
+    while (!(store_valid && load_ready[1])) begin
+      next_drive();
+      if (++waited > 400)
+        fail("reset_core: no store waiting at the store port or no load of thread 1 pending before the reset");
+    end
+
+    // Stop the drivers at a register-bus slot, with a valid high on every input port
     bus_acquire();
+    if (!axi_edge_now)
+      next_drive();
     stream_driver_on = 1'b0;
     load_driver_on = 1'b0;
     clear_fillers();
-    store_ready_mode = 0;
+    store_ready_mode = STORE_READY_BY_RUN;
+    store_ready = 1'b0;
     drive_op(make_op(2, OP_FMADD, 11, 1, 2, 3), 1'b0);
     load_valid = 1'b1;
-    load_thread = 3'd1;
-    fall_core_reset();
-    $display("reset_core: rst_n fell at %0.3f ns with valid high on every port", $realtime);
-
-    s_axi_arvalid = 1'b1;
-    s_axi_araddr = flags_address(0);
-    s_axi_rready = 1'b1;
+    load_thread = 3'd3;
+    load_data = {$urandom(), $urandom()};
     s_axi_awvalid = 1'b1;
     s_axi_awaddr = flags_address(1);
-    s_axi_wvalid = 1'b1;
-    s_axi_wdata = 32'h1F;
-    s_axi_wstrb = 4'hF;
+    s_axi_rready = 1'b1;
     s_axi_bready = 1'b1;
-    for (int cycle = 0; cycle < 10; cycle++) begin
-      next_drive();
-      drive_op(make_op(cycle % THREADS, OP_FLOAD, 1, 0, 0, 0), 1'b0);
-      load_thread = 3'(cycle % THREADS);
-    end
+    drop_core_reset(late, fall);
+    close = bus_edge_from(fall + 2);
 
-    // Release, then offer on every port from the first cycle
-    rst_n = 1'b1;
-    release_edge = edge_count;
-    first_load.data = 64'hC0DE_0000_0000_0001;
-    drive_op(first_load, 1'b0);
-    load_valid = 1'b1;
-    load_thread = 3'd0;
-    load_data = first_load.data;
-    while (!(read_done && write_done && op_done && load_done)) begin
+    while (!(release_edge != 0 && op_edge != 0 && load_edge != 0 && read_done && write_done)) begin
       next_drive();
-      if (edge_count > release_edge + 60)
-        fail("reset_core: the first accesses after the release were not all taken");
-      if (edge_count <= release_edge + 2 && (op_ready != 0 || load_ready != 0))
-        fail($sformatf("reset_core: op_ready %02h or load_ready %02h high %0d edges after rst_n rose",
-                       op_ready, load_ready, edge_count - release_edge));
-      if (edge_count == release_edge + 1 && (s_axi_awready || s_axi_wready || s_axi_arready))
-        fail("reset_core: a register-bus ready output rose at the first edge after rst_n rose");
-      if (edge_count == release_edge + 4 && op_ready != 8'hFF)
-        fail($sformatf("reset_core: op_ready is %02h four edges after rst_n rose", op_ready));
+      if (edge_count == fall && core_fall_edge != fall)
+        fail($sformatf("bench error: the monitor counts clk edge 1 of the core reset at %0d, expected %0d", core_fall_edge, fall));
+      if (release_edge != 0 && edge_count > release_edge + 60)
+        fail("reset_core: the first accesses after the release were not all taken in 60 cycles");
+
+      // Transfers at the edge just passed
       if (op_valid && op_taken_now) begin
-        op_done = 1'b1;
-        idle_op();
+        if (edge_count == fall + 3 && op_thread == 3'd7)
+          op_at_edge_4 = 1'b1;
+        if (release_edge != 0) begin
+          op_edge = edge_count;
+          idle_op();
+        end
       end
       if (load_valid && load_taken_now) begin
-        load_done = 1'b1;
-        load_valid = 1'b0;
+        if (edge_count == fall + 3 && load_thread == 3'd1)
+          load_at_edge_4 = 1'b1;
+        if (release_edge != 0) begin
+          load_edge = edge_count;
+          load_valid = 1'b0;
+        end
       end
       if (axi_edge_now) begin
+        if (s_axi_awvalid && aw_hs) begin
+          s_axi_awvalid = 1'b0;
+          address_edge = edge_count;
+        end
+        if (s_axi_wvalid && w_hs) begin
+          s_axi_wvalid = 1'b0;
+          data_edge = edge_count;
+        end
         if (s_axi_arvalid && ar_hs) begin
           s_axi_arvalid = 1'b0;
-          read_taken = edge_count;
+          if (read_edge == 0)
+            read_edge = edge_count;
+          else
+            held_read_edge = edge_count;
         end
-        if (s_axi_awvalid && aw_hs)
-          s_axi_awvalid = 1'b0;
-        if (s_axi_wvalid && w_hs)
-          s_axi_wvalid = 1'b0;
-        if (r_hs) begin
+        if (r_hs && answer_edge == 0) begin
+          answer_edge = edge_count;
+          if (rdata_seen !== 32'h01 || rresp_seen !== RESP_OKAY)
+            fail($sformatf("reset_core: FLAGS of thread 0 read at the last open register-bus edge returned %08h response %0d, expected 01 OKAY",
+                           rdata_seen, rresp_seen));
+          s_axi_arvalid = 1'b1;
+          s_axi_araddr = flags_address(0);
+        end else if (r_hs) begin
           read_done = 1'b1;
           s_axi_rready = 1'b0;
           if (rdata_seen !== 32'h0 || rresp_seen !== RESP_OKAY)
-            fail($sformatf("reset_core: FLAGS read across the reset returned %08h response %0d, expected 0 OKAY",
+            fail($sformatf("reset_core: FLAGS of thread 0 read across the reset returned %08h response %0d, expected 0 OKAY",
                            rdata_seen, rresp_seen));
         end
         if (b_hs) begin
           write_done = 1'b1;
           s_axi_bready = 1'b0;
+          if (bresp_seen !== RESP_OKAY)
+            fail($sformatf("reset_core: write of FLAGS held through the reset answered %0d", bresp_seen));
         end
       end
+
+      // Release after ten edges low, offering on every port from the first cycle
+      if (release_edge == 0 && edge_count == fall + 9) begin
+        rst_n = 1'b1;
+        release_edge = edge_count + 1;
+        bus_rise = bus_edge_from(release_edge);
+        first_load.data = 64'hC0DE_0000_0000_0001;
+        drive_op(first_load, 1'b0);
+        load_valid = 1'b1;
+        load_thread = 3'd0;
+        load_data = first_load.data;
+        $display("reset_core: rst_n rose at %0.3f ns, offers on every port from the first cycle", $realtime);
+        continue;
+      end
+      if (release_edge != 0)
+        continue;
+
+      // Offer to thread 7 for clk edge 4 and to the other threads around it
+      if (edge_count + 1 == fall + 3)
+        target = 7;
+      else
+        target = int'(edge_count % ((edge_count + 1 < fall + 3) ? 7 : 8));
+      drive_op(make_op(target, OP_FLOAD, 2, 0, 0, 0), 1'b0);
+
+      // Return thread 1's load for clk edge 4, and offer data to threads without loads before it
+      if (edge_count + 1 == fall + 3) begin
+        if (load_queue[1].size() == 0)
+          fail("bench error: no load of thread 1 left to return at clk edge 4");
+        target = 1;
+      end else if (edge_count + 1 < fall + 3) begin
+        target = (edge_count % 4 == 3) ? 7 : int'(3 * (edge_count % 4));
+      end else begin
+        target = int'(edge_count % 8);
+      end
+      load_thread = 3'(target);
+      load_data = (load_queue[target].size() != 0) ? load_queue[target][0] : {$urandom(), $urandom()};
+      store_ready = (edge_count + 1 >= fall + 3);
+
+      // Read FLAGS at the last open register-bus edge, then hold W and a second read through the reset
+      if (axi_edge_now && edge_count + 2 == close) begin
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr = flags_address(0);
+      end
+      if (axi_edge_now && edge_count >= close && !data_offered) begin
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata = 32'h1F;
+        s_axi_wstrb = 4'hF;
+        data_offered = 1'b1;
+      end
     end
-    if (read_taken > release_edge + 10)
-      fail($sformatf("reset_core: the held read was taken %0d edges after rst_n rose", read_taken - release_edge));
-    bus_settled_edge = edge_count;
-    bus_release();
-    $display("reset_core: first accesses after the release taken, read taken %0d edges after it", read_taken - release_edge);
+
+    // Both ends of the closed ports
+    if (core_bus_close_edge != close || close != fall + (late ? 3 : 2))
+      fail($sformatf("bench error: bus readies counted to close at clk edge %0d, placed at %0d", core_bus_close_edge, close));
+    if (!op_at_edge_4)
+      fail("reset_core: the operation offered to empty thread 7 at clk edge 4 after rst_n fell was not taken");
+    if (!load_at_edge_4)
+      fail("reset_core: the load return offered to thread 1 at clk edge 4 after rst_n fell was not taken");
+    if (last_store_edge != fall + 3)
+      fail($sformatf("reset_core: the store waiting at the store port was not taken at clk edge 4 after rst_n fell (last store at clk edge %0d)",
+                     last_store_edge - fall + 1));
+    if (address_edge == 0 || address_edge > close)
+      fail("reset_core: the write address offered as rst_n fell was not taken before the bus readies closed");
+    if (read_edge != close)
+      fail($sformatf("reset_core: the read offered for register-bus edge %0d was taken at %0d, expected at that edge, the first from clk edge 3",
+                     close, read_edge));
+    if (read_edge >= fall + 4 || address_edge >= fall + 4)
+      fail("reset_core: a bus transfer was made at or after clk edge 5, when the core registers reset");
+    if (answer_edge == 0 || answer_edge >= release_edge)
+      fail("reset_core: the read owed at the core reset was not answered while rst_n was low");
+    if (op_edge < release_edge + 4 || op_edge > release_edge + 5)
+      fail($sformatf("reset_core: the operation offered from the first cycle after rst_n rose was taken at clk edge %0d, expected 5 or 6",
+                     op_edge - release_edge + 1));
+    if (bus_edge_number(bus_rise, data_edge) < 3 || bus_edge_number(bus_rise, data_edge) > 4
+        || bus_edge_number(bus_rise, held_read_edge) < 3 || bus_edge_number(bus_rise, held_read_edge) > 4)
+      fail($sformatf("reset_core: write data and read held through the reset taken at register-bus edges %0d and %0d after rst_n rose, expected 3 or 4",
+                     bus_edge_number(bus_rise, data_edge), bus_edge_number(bus_rise, held_read_edge)));
+    $display("reset_core: last transfers at clk edge 4 on the op, load and store ports and at clk edge %0d on the bus, first after the release at clk edge %0d (op) and register-bus edges %0d (W) and %0d (AR)",
+             close - fall + 1, op_edge - release_edge + 1, bus_edge_number(bus_rise, data_edge), bus_edge_number(bus_rise, held_read_edge));
 
     streams.value[0][1] = first_load.data;
     streams.known[0][1] = 1'b1;
     push_store(0, 1);
+    store_ready_mode = STORE_READY_HIGH;
+    bus_release();
     stream_driver_on = 1'b1;
     load_driver_on = 1'b1;
     wait_streams_done("reset_core first store", 200);
     expect_register(ADDR_THREAD_ENABLE, 32'h7F, "THREAD_ENABLE kept through a core reset");
     expect_register(ADDR_ERROR_STATUS, 32'h0, "ERROR_STATUS after a core reset");
+    expect_register(flags_address(1), 32'h0, "FLAGS of thread 1 after a core reset");
     write_register(ADDR_THREAD_ENABLE, 32'hFF);
     run_case_file("accumulator.hex", 20000);
   endtask
 
-  // Core reset with FMAs issued on alternate cycles (R9)
+  // Core reset with FADDs taken on alternate cycles into it (R9)
   task automatic test_reset_core_pipeline();
-    $display("reset_core: FMAs on alternate cycles into a reset");
+    longint fall = 0;
+    int step = 0;
+
+    $display("reset_core: FADDs on alternate cycles into a reset");
     for (int t = 0; t < THREADS; t++)
       prime_registers(t);
     push_idiv(4, OP_DIVU, 3, '1, 64'd3);
     push_store(6, 24);
     push_store(6, 25);
     wait_streams_done("reset_core setup", 1000);
-    store_ready_mode = 3;
+    store_ready_mode = STORE_READY_LOW;
     push_random_divide(4);
     push_store(6, 26);
     push_store(6, 27);
     push_store(6, 28);
     wait_edges(6);
     stream_driver_on = 1'b0;
-    idle_op();
-    for (int step = 0; step < 16; step++) begin
-      next_drive();
-      if (step % 2 == 0)
-        drive_op(make_op(step / 2, OP_FADD, 12, 1, 5, 0), 1'b0);
-      else
-        idle_op();
-    end
     load_driver_on = 1'b0;
     load_valid = 1'b0;
-    fall_core_reset();
     idle_op();
-    store_ready_mode = 0;
-    wait_edges(5);
+
+    // FADDs until clk edge 4 after the fall, with the stores let go as rst_n falls
+    while (fall == 0 || edge_count < fall + 4) begin
+      next_drive();
+      if (step % 2 == 0 && (fall == 0 || edge_count + 1 <= fall + 3))
+        drive_op(make_op(step / 2 % THREADS, OP_FADD, 12, 1, 5, 0), 1'b0);
+      else
+        idle_op();
+      if (step == 16) begin
+        store_ready_mode = STORE_READY_HIGH;
+        drop_core_reset(1'b1, fall);
+      end
+      step++;
+    end
     rst_n = 1'b1;
     quiet_expected = 1'b1;
     wait_edges(60);
     quiet_expected = 1'b0;
-    bus_settled_edge = edge_count;
     for (int t = 0; t < THREADS; t++)
       expect_register(flags_address(t), 32'h0, $sformatf("R9: FLAGS of thread %0d after FMAs in flight at a reset", t));
     expect_register(ADDR_ERROR_STATUS, 32'h0, "ERROR_STATUS after the reset");
@@ -1783,14 +2121,16 @@ module jelep_fpu_tb;
     run_bench_stream("reset_core fresh stream", 4, 8'hFF);
   endtask
 
-  // Register-bus reset alone
-  task automatic test_reset_bus();
-    longint release_edge;
-    realtime release_time;
+  // Register-bus reset alone, the pin dropped just after a register-bus edge or just before one
+  task automatic test_reset_bus(bit late);
+    longint start;
     longint stores_start;
-    int bus_edges;
+    longint first_bus_edge;
+    longint release_edge;
+    longint read_edge = 0;
+    longint enable_edge = 0;
+    longint progress;
     bit read_done = 1'b0;
-    logic [31:0] data;
 
     stream_driver_on = 1'b1;
     load_driver_on = 1'b1;
@@ -1813,15 +2153,16 @@ module jelep_fpu_tb;
       end
     end
     stores_start = stores_seen;
+    start = edge_count;
     while (stores_seen < stores_start + 16) begin
       next_drive();
-      if (edge_count > 5000)
+      if (edge_count > start + 2000)
         fail("reset_bus: the stream did not start");
     end
 
-    // Hold a write address and an unread read, then reset the bus between edges
+    // Hold a write address and an unread read
     bus_acquire();
-    release_edge = edge_count;
+    start = edge_count;
     next_bus_drive();
     s_axi_awvalid = 1'b1;
     s_axi_awaddr = ADDR_THREAD_ENABLE;
@@ -1833,54 +2174,69 @@ module jelep_fpu_tb;
         s_axi_awvalid = 1'b0;
       if (ar_hs)
         s_axi_arvalid = 1'b0;
-      if (edge_count > release_edge + 2 * BUS_TIMEOUT)
+      if (edge_count > start + 2 * BUS_TIMEOUT)
         fail("reset_bus: the write address or the read was not taken");
     end
     next_bus_drive();
     next_bus_drive();
     if (!s_axi_rvalid || s_axi_awready)
       fail("reset_bus: expected read data owed and a write address held before the reset");
-    #(period_ns * 0.2);
-    axi_rst_n = 1'b0;
-    aw_held = 0;
-    w_held = 0;
-    writes_owed = 0;
-    reads_owed = 0;
-    b_waiting = 1'b0;
-    r_waiting = 1'b0;
-    bus_settled_edge = 0;
-    #(period_ns * 0.1);
-    if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
-      fail("reset_bus: a register-bus ready or valid output stayed high after axi_rst_n fell");
-    $display("reset_bus: axi_rst_n fell at %0.3f ns with a write address held and read data owed", $realtime);
 
-    // The core keeps running through the bus reset
-    begin
-      longint progress = stores_seen + ops_taken;
-      wait_edges(30);
-      if (stores_seen + ops_taken == progress)
-        fail("reset_bus: no operation was taken and no store left the block during the bus reset");
+    // Drop axi_rst_n
+    @(posedge clk);
+    if (!late)
+      @(posedge clk);
+    #(period_ns * (late ? 0.9 : 0.1));
+    axi_rst_n = 1'b0;
+    first_bus_edge = edge_count + (late ? 1 : 2);
+    $display("reset_bus: axi_rst_n fell at %0.3f ns, %0.3f ns before register-bus edge 1 at clk edge %0d, with a write address held and read data owed",
+             $realtime, period_ns * (late ? 0.1 : 1.9), first_bus_edge);
+
+    // Take the owed read data at register-bus edge 2, the last one before the outputs close
+    wait_until_edge(first_bus_edge);
+    if (bus_fall_edge != first_bus_edge)
+      fail($sformatf("bench error: the monitor counts register-bus edge 1 of the bus reset at clk edge %0d, expected %0d",
+                     bus_fall_edge, first_bus_edge));
+    s_axi_rready = 1'b1;
+    next_bus_drive();
+    if (!r_hs)
+      fail("reset_bus: the read data owed at register-bus edge 2 after axi_rst_n fell was not taken there");
+    if (rdata_seen !== ID_VALUE || rresp_seen !== RESP_OKAY)
+      fail($sformatf("reset_bus: ID read at register-bus edge 2 of the reset returned %08h response %0d", rdata_seen, rresp_seen));
+
+    // The core keeps running, and thread 0 issues once THREAD_ENABLE resets at register-bus edge 3
+    progress = stores_seen + ops_taken;
+    for (int cycle = 0; cycle < 30; cycle++) begin
+      next_drive();
+      if (load_ready[0] && enable_edge == 0)
+        enable_edge = edge_count;
     end
+    if (stores_seen + ops_taken == progress)
+      fail("reset_bus: no operation was taken and no store left the block during the bus reset");
+    if (enable_edge == 0)
+      fail("reset_bus: load_ready[0] stayed low during the bus reset, so thread 0 issued no load after THREAD_ENABLE reset to FF");
+    if (enable_edge < first_bus_edge + 5)
+      fail($sformatf("reset_bus: load_ready[0] rose at clk edge %0d, before the cycle after THREAD_ENABLE reset at clk edge %0d",
+                     enable_edge, first_bus_edge + 4));
+    $display("reset_bus: load_ready[0] rose %0d clk edges after THREAD_ENABLE reset at register-bus edge 3", enable_edge - first_bus_edge - 4);
+
+    // Release and read THREAD_ENABLE from the first cycle
     next_bus_drive();
     axi_rst_n = 1'b1;
-    release_edge = edge_count;
-    release_time = $realtime;
+    release_edge = edge_count + 2;
     s_axi_arvalid = 1'b1;
     s_axi_araddr = ADDR_THREAD_ENABLE;
     s_axi_rready = 1'b1;
-    bus_edges = 0;
     while (!read_done) begin
       next_drive();
+      if (edge_count > release_edge + 40)
+        fail("reset_bus: the first read after the bus reset was not answered");
       if (!axi_edge_now)
         continue;
-      bus_edges++;
-      if (bus_edges <= 1 && (s_axi_awready || s_axi_wready || s_axi_arready))
-        fail($sformatf("reset_bus: axi_rst_n rose at %0.3f ns, and after register-bus edge %0d since then (clk edge %0d) awready %b wready %b arready %b, expected low until the second",
-                       release_time, bus_edges, edge_count, s_axi_awready, s_axi_wready, s_axi_arready));
-      if (s_axi_arvalid && ar_hs)
+      if (s_axi_arvalid && ar_hs) begin
         s_axi_arvalid = 1'b0;
-      if (bus_edges == 4 && !(s_axi_awready && s_axi_wready && (s_axi_arready || !s_axi_arvalid)))
-        fail("reset_bus: register-bus readies still low four register-bus edges after axi_rst_n rose");
+        read_edge = edge_count;
+      end
       if (r_hs) begin
         read_done = 1'b1;
         s_axi_rready = 1'b0;
@@ -1888,12 +2244,14 @@ module jelep_fpu_tb;
           fail($sformatf("reset_bus: THREAD_ENABLE read %08h response %0d after the bus reset, expected FF OKAY",
                          rdata_seen, rresp_seen));
       end
-      if (bus_edges > 20)
-        fail("reset_bus: the first read after the bus reset was not answered");
     end
-    bus_settled_edge = edge_count;
+    if (bus_rise_edge != release_edge)
+      fail($sformatf("bench error: the monitor counts register-bus edge 1 of the release at clk edge %0d, expected %0d", bus_rise_edge, release_edge));
+    if (bus_edge_number(release_edge, read_edge) < 3 || bus_edge_number(release_edge, read_edge) > 4)
+      fail($sformatf("reset_bus: the read offered from the first cycle after axi_rst_n rose was taken at register-bus edge %0d, expected 3 or 4",
+                     bus_edge_number(release_edge, read_edge)));
     bus_release();
-    $display("reset_bus: first read after the release answered at register-bus edge %0d", bus_edges);
+    $display("reset_bus: first read after the release taken at register-bus edge %0d", bus_edge_number(release_edge, read_edge));
 
     expect_register(flags_address(1), 32'h01, "FLAGS of thread 1 kept through the bus reset");
     for (int t = 0; t < THREADS; t++)
@@ -1989,7 +2347,7 @@ module jelep_fpu_tb;
         check_share(FILL_SHORT_IDIV, all_but_run(first, length), 40 * (THREADS - length));
 
     $display("fairness: stores with store_ready high one cycle in four");
-    store_ready_mode = 2;
+    store_ready_mode = STORE_READY_QUARTER;
     check_share(FILL_STORE, 8'hFF, 1200);
     check_share(FILL_STORE, 8'hA4, 200);
 
@@ -1997,7 +2355,7 @@ module jelep_fpu_tb;
     for (int length = 1; length < THREADS - 1; length++)
       for (int first = 0; first < THREADS; first++)
         check_share(FILL_STORE, all_but_run(first, length), 16 * (THREADS - length));
-    store_ready_mode = 0;
+    store_ready_mode = STORE_READY_HIGH;
   endtask
 
   // Load returns against the last writeback entry
@@ -2042,6 +2400,87 @@ module jelep_fpu_tb;
           trials++;
         end
     $display("wbdepth: %0d trials passed", trials);
+  endtask
+
+  // Dependent FMAs of thread 0 against load returns of thread 1 placed at every offset (R14)
+  task automatic test_wakeup();
+    longint worst = 0;
+
+    for (int t = 0; t < THREADS; t++)
+      prime_registers(t);
+    stream_driver_on = 1'b1;
+    load_driver_on = 1'b1;
+    wait_streams_done("wakeup setup", 2000);
+    op_priority_thread = 0;
+    chain_thread = 0;
+
+    for (int delay = 0; delay < WAKEUP_OFFSETS; delay++) begin
+      longint start;
+      longint returns_before;
+      longint returns;
+      longint interval;
+      int pairs;
+
+      push_load(0, 20, FP64_ZERO);
+      wait_streams_done("wakeup chain setup", 2000);
+
+      // Keep every queue full and return thread 1's loads only at the placed edges
+      load_driver_on = 1'b0;
+      load_valid = 1'b0;
+      filler_kind[1] = FILL_FMA_LOAD;
+      for (int t = 2; t < THREADS; t++)
+        filler_kind[t] = FILL_FMA;
+      filler_on = 1'b1;
+      for (int step = 0; step < 32; step++)
+        push_fp(0, OP_FMADD, 20, 1, 2, 20);
+      push_store(0, 20);
+      chain_ops.delete();
+      chain_edges.delete();
+      wakeup_return_edges.delete();
+      wakeup_returns_placed = 0;
+      wakeup_delay = delay;
+      returns_before = thread_returns[1];
+      log_chain = 1'b1;
+      wakeup_on = 1'b1;
+      start = edge_count;
+      while (streams.ops[0].size() != 0) begin
+        next_drive();
+        if (edge_count - start > 2000)
+          fail($sformatf("wakeup: the chain on thread 0 did not finish in 2000 cycles at return delay %0d", delay));
+      end
+
+      // Let the last placed return land before the load driver takes over again
+      wakeup_on = 1'b0;
+      log_chain = 1'b0;
+      clear_fillers();
+      wait_edges(2);
+      returns = thread_returns[1] - returns_before;
+      load_driver_on = 1'b1;
+      if (returns != wakeup_returns_placed)
+        fail($sformatf("wakeup: %0d load returns of thread 1 placed at delay %0d, %0d taken", wakeup_returns_placed, delay, returns));
+      if (returns < 4)
+        fail($sformatf("wakeup: only %0d load returns of thread 1 at delay %0d, too few to meet the chain's writebacks", returns, delay));
+
+      // Store what each thread wrote and check its flags
+      for (int t = 1; t < THREADS; t++)
+        for (int r = 8; r < 20; r++)
+          if (streams.known[t][r])
+            push_store(t, r);
+      for (int t = 0; t < THREADS; t++)
+        push_check(t, 5'd0);
+      wait_streams_done("wakeup results", 3000);
+
+      interval = worst_dependent_interval(4, pairs);
+      $display("wakeup: return delay %0d, %0d load returns of thread 1, worst interval %0d cycles over %0d pairs",
+               delay, returns, interval, pairs);
+      if (pairs < 24)
+        fail($sformatf("wakeup: only %0d dependent FMA pairs on thread 0 at return delay %0d", pairs, delay));
+      if (interval > worst)
+        worst = interval;
+    end
+    $display("wakeup: worst interval %0d cycles over %0d offsets", worst, WAKEUP_OFFSETS);
+    if (worst > 11)
+      fail($sformatf("wakeup: dependent FMAs of thread 0 issued %0d cycles apart against load returns of thread 1, required at most 11", worst));
   endtask
 
   // One process for each run, which keeps each compiled process small
@@ -2144,7 +2583,8 @@ module jelep_fpu_tb;
   initial begin
     wait (run_started);
     if (test_name == "reset_core") begin
-      test_reset_core();
+      test_reset_core(1'b0);
+      test_reset_core(1'b1);
       reset_core_phase = 1;
     end
   end
@@ -2158,7 +2598,8 @@ module jelep_fpu_tb;
   initial begin
     wait (run_started);
     if (test_name == "reset_bus") begin
-      test_reset_bus();
+      test_reset_bus(1'b0);
+      test_reset_bus(1'b1);
       run_finished = 1'b1;
     end
   end
@@ -2179,6 +2620,14 @@ module jelep_fpu_tb;
     end
   end
 
+  initial begin
+    wait (run_started);
+    if (test_name == "wakeup") begin
+      test_wakeup();
+      run_finished = 1'b1;
+    end
+  end
+
   // Run selection
   initial begin
     for (int t = 0; t < THREADS; t++) begin
@@ -2190,6 +2639,7 @@ module jelep_fpu_tb;
       thread_last_store[t] = 0;
       thread_idiv[t] = 0;
       fload_taken[t] = 0;
+      thread_returns[t] = 0;
     end
     streams.forget();
     void'($value$plusargs("cases=%s", case_folder));
@@ -2211,11 +2661,10 @@ module jelep_fpu_tb;
     axi_rst_n = 1'b1;
     wait_ready_all("after the first reset");
     wait_edges(8);
-    bus_settled_edge = edge_count;
     $display("jelep_fpu_tb: out of reset at edge %0d", edge_count);
 
     if (!(test_name inside {"fma64", "fma32", "divsqrt", "idiv", "mix", "workload", "depchain", "regs",
-                            "reset_core", "reset_bus", "fairness", "wbdepth"}))
+                            "reset_core", "reset_bus", "fairness", "wbdepth", "wakeup"}))
       fail($sformatf("unknown run '%s', give +test=NAME", test_name));
     run_started = 1'b1;
     wait (run_finished);
