@@ -72,8 +72,7 @@
       "+test=reset_core",
       "+test=reset_bus",
       "+test=fairness",
-      "+test=wbdepth",
-      "+test=wakeup"
+      "+test=wbdepth"
     ]
   },
   "spec": "doc/specification.rst",

@@ -16,7 +16,7 @@ FLOW_ORFS_REPORTS = $(FLOW_ORFS)/reports/asap7/jelep_fpu/base
 FLOW_RUN = FLOW_DIR=$(abspath $(FLOW_DIR)) THREADS=$(THREADS) openroad -no_init -no_splash -exit -threads $(THREADS)
 
 # Inputs of each stage
-FLOW_INPUTS_synth = $(DESIGN_JSON) $(FLOW_RTL) flow/config.mk constraints/func/jelep_fpu.sdc flow/synth_report.tcl
+FLOW_INPUTS_synth = $(FLOW_DIR)/synth_files.txt $(FLOW_RTL) flow/config.mk constraints/func/jelep_fpu.sdc flow/synth_report.tcl
 FLOW_INPUTS_floorplan = $(FLOW_DIR)/synth.odb flow/setup.tcl flow/floorplan.tcl
 FLOW_INPUTS_pdn = $(FLOW_DIR)/floorplan.odb flow/setup.tcl flow/pdn.tcl
 FLOW_INPUTS_scan = $(FLOW_DIR)/pdn.odb flow/setup.tcl flow/scan.tcl
@@ -50,7 +50,15 @@ $(FLOW_DIR)/%.hash: flow-force
 
 flow-force: ;
 
+# Take the RTL list from design.json
+# Synthesis reads only this list from the file, so a change to the bench's part leaves the netlist alone.
+$(FLOW_DIR)/synth_files.txt: flow-force
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Build each stage's database before hashing it
+$(FLOW_DIR)/synth.hash: $(FLOW_DIR)/synth_files.txt
 $(FLOW_DIR)/floorplan.hash: $(FLOW_DIR)/synth.odb
 $(FLOW_DIR)/pdn.hash: $(FLOW_DIR)/floorplan.odb
 $(FLOW_DIR)/scan.hash: $(FLOW_DIR)/pdn.odb

@@ -39,6 +39,27 @@ if {$overflow eq ""} {
     error "route: no overflow figure in the global router's report"
 }
 estimate_parasitics -global_routing
+puts [format "route: global route overflow %d, setup %.1f ps after the first repair" $overflow [sta::worst_slack -max]]
+
+# Repair setup again on the new global route
+# Routing the repaired nets again can cost more than the repair won. In route-4 the worst FMA paths went
+# from +5.0 to -31.9 ps, mostly on a 60-load net whose new route reached a far clone, so up to two more
+# rounds size and buffer on the updated route.
+for {set round 2} {$round <= 3 && [sta::worst_slack -max] < 0} {incr round} {
+    global_route -start_incremental
+    repair_timing -setup -skip_pin_swap -setup_margin 5
+    detailed_placement
+    utl::teeStringBegin
+    global_route -end_incremental -congestion_report_file $flow_dir/route_congestion_repaired.rpt
+    set round_log [utl::teeStringEnd]
+    append router_log $round_log
+    set overflow [lindex [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} $round_log] end]
+    if {$overflow eq ""} {
+        error "route: no overflow figure in the global router's report of round $round"
+    }
+    estimate_parasitics -global_routing
+    puts [format "route: round %d, overflow %d, setup %.1f ps" $round $overflow [sta::worst_slack -max]]
+}
 set global_setup [sta::worst_slack -max]
 set global_hold [sta::worst_slack -min]
 puts [format "route: global route overflow %d, setup %.1f ps, hold %.1f ps" $overflow $global_setup $global_hold]

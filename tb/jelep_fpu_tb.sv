@@ -2411,6 +2411,10 @@ module jelep_fpu_tb;
     stream_driver_on = 1'b1;
     load_driver_on = 1'b1;
     wait_streams_done("wakeup setup", 2000);
+
+    // Clear flags left by an earlier run
+    for (int t = 0; t < THREADS; t++)
+      write_register(flags_address(t), 32'h1F);
     op_priority_thread = 0;
     chain_thread = 0;
 
@@ -2536,6 +2540,7 @@ module jelep_fpu_tb;
     wait (run_started);
     if (test_name == "depchain") begin
       test_depchain();
+      test_wakeup();
       run_finished = 1'b1;
     end
   end
