@@ -21,6 +21,29 @@ set unrepaired_setup [sta::worst_slack -max]
 set unrepaired_hold [sta::worst_slack -min]
 puts [format "route: before repair, setup %.1f ps, hold %.1f ps" $unrepaired_setup $unrepaired_hold]
 
+set overflow [lindex [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} $router_log] end]
+if {$overflow eq ""} {
+    error "route: no overflow figure in the global router's report"
+}
+puts "route: global route overflow $overflow before repair"
+
+# Count the congested cells of an incremental route
+# The incremental router prints no overflow table. It writes the congestion report only for congested
+# cells, so the report is removed first and a missing report counts as none.
+proc flow_incremental_overflow {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set source [open $report]
+    set text [read $source]
+    close $source
+    set cells [regexp -all -line {^violation type} $text]
+    if {$cells == 0 && [string trim $text] ne ""} {
+        error "route: unread congestion report $report"
+    }
+    return $cells
+}
+
 # Repair timing on the global route
 # The routed layers' resistance costs setup that the placement estimate did not show, so repair runs
 # again on the global route's parasitics, and only the nets that it touches are routed again.
@@ -31,13 +54,10 @@ unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin 3
 set_dont_use [get_lib_cells HB*]
 detailed_placement
-utl::teeStringBegin
-global_route -end_incremental -congestion_report_file $flow_dir/route_congestion_repaired.rpt
-append router_log [utl::teeStringEnd]
-set overflow [lindex [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} $router_log] end]
-if {$overflow eq ""} {
-    error "route: no overflow figure in the global router's report"
-}
+set congestion_report $flow_dir/route_congestion_repaired.rpt
+file delete $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report
+set overflow [expr {$overflow + [flow_incremental_overflow $congestion_report]}]
 estimate_parasitics -global_routing
 puts [format "route: global route overflow %d, setup %.1f ps after the first repair" $overflow [sta::worst_slack -max]]
 
@@ -49,14 +69,9 @@ for {set round 2} {$round <= 3 && [sta::worst_slack -max] < 0} {incr round} {
     global_route -start_incremental
     repair_timing -setup -skip_pin_swap -setup_margin 5
     detailed_placement
-    utl::teeStringBegin
-    global_route -end_incremental -congestion_report_file $flow_dir/route_congestion_repaired.rpt
-    set round_log [utl::teeStringEnd]
-    append router_log $round_log
-    set overflow [lindex [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} $round_log] end]
-    if {$overflow eq ""} {
-        error "route: no overflow figure in the global router's report of round $round"
-    }
+    file delete $congestion_report
+    global_route -end_incremental -congestion_report_file $congestion_report
+    set overflow [flow_incremental_overflow $congestion_report]
     estimate_parasitics -global_routing
     puts [format "route: round %d, overflow %d, setup %.1f ps" $round $overflow [sta::worst_slack -max]]
 }
