@@ -40,14 +40,22 @@ set_dont_use [get_lib_cells HB*]
 
 # Legalize the new and resized cells only
 set locked {}
+set new_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
             && [lindex [dict get $before $name] 1] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+    } elseif {![dict exists $before $name]} {
+        lappend new_cells $inst
     }
 }
+
+# Keep a free site on each side of a new cell
+# In eco-3 a delay cell placed against a scan flop left the flop's SE pin without an access point, and
+# the detailed router stopped on it (DRT-1231).
+set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 1 -right 1
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -26,7 +26,9 @@ checkout in one go.
 
 The RTL is frozen, with the outline below fixed in `flow/floorplan.tcl`.
 After freeze an RTL change needs a reason from a report, a review finding or
-a failing test, stated in its commit.
+a failing test, stated in its commit. One such change has been made: both
+reset pins are now synchronized on assertion as well as release (design
+review R12, commit 4cf1065), and the whole flow ran again on it.
 
 ## Targets and results
 
