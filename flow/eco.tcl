@@ -40,22 +40,14 @@ set_dont_use [get_lib_cells HB*]
 
 # Legalize the new and resized cells only
 set locked {}
-set new_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
             && [lindex [dict get $before $name] 1] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
-    } elseif {![dict exists $before $name]} {
-        lappend new_cells $inst
     }
 }
-
-# Keep a free site on each side of a new cell
-# In eco-3 a delay cell placed against a scan flop left the flop's SE pin without an access point, and
-# the detailed router stopped on it (DRT-1231).
-set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left 1 -right 1
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -66,6 +58,7 @@ set added 0
 set resized 0
 set moved 0
 set nets {}
+set cut_pins {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
@@ -81,20 +74,21 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set nets [$net getName] $net
+            dict set cut_pins [$net getName] $iterm
         }
     }
 }
 # The global router only routes nets that change while it is open, and the earlier phases changed
-# cells in sessions of their own. Each net is therefore cut from one pin and joined again.
+# cells in sessions of their own. Each net is therefore cut from one pin of a changed cell and joined
+# again. Cut at its first pin instead, the scan-enable net left the SE pin of an unchanged flop without
+# an access point in eco-3, and the detailed router stopped on it (DRT-1231).
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-    }
+    set iterm [dict get $cut_pins $name]
+    $iterm disconnect
+    $iterm connect $net
 }
 global_route -end_incremental
 
