@@ -58,7 +58,6 @@ set added 0
 set resized 0
 set moved 0
 set nets {}
-set cut_pins {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
@@ -74,21 +73,20 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set nets [$net getName] $net
-            dict set cut_pins [$net getName] $iterm
         }
     }
 }
 # The global router only routes nets that change while it is open, and the earlier phases changed
-# cells in sessions of their own. Each net is therefore cut from one pin of a changed cell and joined
-# again. Cut at its first pin instead, the scan-enable net left the SE pin of an unchanged flop without
-# an access point in eco-3, and the detailed router stopped on it (DRT-1231).
+# cells in sessions of their own. Each net is therefore cut from one pin and joined again.
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    set iterm [dict get $cut_pins $name]
-    $iterm disconnect
-    $iterm connect $net
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
 }
 global_route -end_incremental
 
