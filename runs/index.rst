@@ -116,6 +116,26 @@ estimates.
      - 0
      - 7,720 (final)
      - `Second full sign-off run <signoff_2.rst>`_
+   * - cts-4, route-4
+     - b2acece
+     - global route (stopped at the stage's gate)
+     - -31.9 (global route)
+     - n/a
+     - +3.0
+     - 0
+     - not routed
+     - 6,966
+     - `Reset change, new layout through routing <route_5.rst>`_
+   * - route-5, eco-3
+     - 415b197
+     - detailed route; ECO stopped in detailed routing (DRT-1231)
+     - -17.0 (extracted, before the ECO); +5.5 after the ECO's setup session
+     - -162.3
+     - -10.0 (before the ECO)
+     - 0
+     - 0
+     - 6,966
+     - `Reset change, new layout through routing <route_5.rst>`_
 
 Cell area is the standard-cell area after scan replacement, which sets the
 outline. Trial synthesis gives the range over the five depths before scan.

@@ -1,0 +1,126 @@
+Reset change, new layout through routing
+========================================
+
+The RTL changed after freeze for design review finding R12 (commit
+4cf1065). Both reset pins are now synchronized on assertion as well as
+release, and the core reset reaches the bus as an ``axi_clk`` register. The
+flow ran again from synthesis on that RTL, with the shift-hold ECO changed
+as signoff-2 asked (b2acece). The layout reached detailed routing with no
+router marker (route-5). The ECO on it (eco-3) stopped three times in
+detailed routing, so this RTL has no GDS and no sign-off run yet.
+
+Synthesis, placement and clock tree
+-----------------------------------
+
+Synthesis gave 53,526 standard cells, against 54,498 for the RTL before the
+change. The four synchronizer stages are ``DFFHQx4`` flops and stay out of
+the scan swap::
+
+    scan: swapped 6128 flops
+    scan: 4 DFFHQx4_ASAP7_75t_L
+    cts: macros 112.4 to 138.5 ps ahead of the mean register arrival 336.9 ps at SS
+    cts: clock_buffers 803
+    cts: hold_buffers 1049
+
+route-4, stopped at the global route
+------------------------------------
+
+route-4 (commit b2acece) stopped at the stage's own gate before detailed
+routing::
+
+    route: global route overflow 0, setup -31.9 ps
+    Error: route.tcl, 52 route: global route has 0 overflow and -31.9 ps of setup, so detailed routing is not started
+
+Repair on the global route had reached +5.0 ps in its own view. After the
+repaired cells were legalized and their nets routed again, the FMA's
+``x4_limit`` to ``x5_incremented`` paths stood at -31.9 ps. Most of it lay
+on a 60-load ``BUFx24`` net whose new route reached a clone 61 ps away,
+and the capturing registers sat 60 ps earlier on the tree than the
+launching one. The stage now repairs setup up to twice more on the updated
+route (811989f). The first try of that stopped on a missing overflow
+figure. The incremental router prints no overflow table, so the stage had
+been taking the first global route's table for the repaired route as well.
+Each incremental route now writes its congestion report afresh and the
+stage counts the congested cells in it (commit 415b197).
+
+Between route-4 and route-5 the bench list in ``design.json`` lost its
+thirteenth run, because sign-off takes at most twelve. Synthesis now hashes
+only the RTL list of that file. The stamp of the existing synthesis was
+rewritten by hand for that change, since the RTL, the settings and the
+constraints that synthesis reads were byte for byte those of 4cf1065.
+
+route-5, commit 415b197
+-----------------------
+
+::
+
+    route: global route overflow 0, setup -31.9 ps after the first repair
+    route: round 2, overflow 0, setup 4.8 ps
+    [INFO DRT-0199]   Number of violations = 0.
+    route: drc_markers 0
+    route: antenna_violations 0
+    route: wire_length_um 490232
+
+The clock report on the extracted routed database, in the functional
+constraints as sign-off reads them, before the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-2 (before the change, final)
+     - route-5 (routed, before the ECO)
+   * - Setup at SS (ps)
+     - -29.0
+     - -17.0 (setup ECO not yet run)
+   * - Wakeup-select loop at SS (ps)
+     - +77.4
+     - +84.9
+   * - Register skew, mean insertion at SS (ps)
+     - 71.6, 309.1
+     - 54.3, 300.1
+   * - Macro clock lead at FF and at SS (ps)
+     - 62.5 to 90.2, 118.0 to 145.4
+     - 56.3 to 80.7, 97.3 to 120.0
+   * - Clock buffers
+     - 1,332
+     - 803
+   * - Hold at FF (ps)
+     - +1.4 (final)
+     - -10.0 (hold ECO not yet run)
+
+eco-3, stopped in detailed routing
+----------------------------------
+
+The setup and shift-hold sessions ran as intended::
+
+    eco_setup: routed setup -17.0 ps at SS
+    eco_setup: 28 cells resized, setup 5.5 ps at SS
+    eco_shift: routed hold -28.5 ps at FF in shift
+    eco_shift: 632 scan inputs delayed
+    eco_shift: hold 5.0 ps at FF in shift
+    eco: routed hold 5.0 ps at FF
+    eco: 736 cells added, 28 resized, 0 moved, 1531 nets to route again
+
+The shift phase now gives each late scan input a delay cell of its own
+before it repairs the data pins. On the signoff-2 database that took the
+worst functional setup at SS from -29.7 to +5.3 ps, as OpenROAD times it
+with the routed parasitics, which is the fix that signoff-2 called for.
+
+The detailed router then stopped in its first pass::
+
+    [ERROR DRT-1231] Pin u_int_slot.thread\[6\].value\[113\]$_DFF_P_/SE does not have access point
+    Error: eco.tcl, 147 DRT-1231
+
+Two more tries failed on the same pin: one with a free site beside every
+new cell, one with each net cut at a pin of a changed cell instead of its
+first pin. The flop and its neighbours within 1.5 um stand where routing
+left them, and the nets on its D, SE and SI pins have the same drivers and
+loads as after routing, so neither change addressed the cause. Both were
+taken out again. The cause is open and stands in ``signoff/pending``. The
+pin access of the unchanged flop in an incremental detailed route is the
+next thing to read.
+
+Not run on this RTL: the final stage, GDS, hand-off views, ``signoff run``
+and the project's checks on a final database. The bench, coverage,
+mutants, the four-state check and CI ran on the new RTL and pass.

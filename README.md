@@ -11,18 +11,19 @@ implemented flat in ASAP7 at 900 MHz, with the RTL in SystemVerilog,
 synthesis through OpenROAD-flow-scripts and the project's own Tcl stages
 after it.
 
-![Routed layout with the power grid, run signoff-2](runs/signoff_2.png)
+![Routed cells of run route-5, on the current RTL (wires not drawn)](runs/route_5.png)
 
-The design is not signed off. The latest full `signoff` run on the routed,
-full-size GDS (run signoff-2) passed 25 checks, among them equivalence with
-the RTL, gate simulation, routing, DRC, LVS, IR drop and hold in both modes
-at every corner. One timing miss remains: setup at SS misses by 29.0 ps on
-18 FMA endpoints, behind a hold delay cell that the ECO's shift phase put on
-a shared net. It stands in `signoff/pending` with the own cell-count check
-(1.21 times the plan against a 20% band), and
-[runs/signoff_2.rst](runs/signoff_2.rst) gives the cause and the fix.
-`make signoff` has run stage by stage in this form, not yet from a clean
-checkout in one go.
+The design is not signed off. The last full `signoff` run on a routed,
+full-size GDS (run signoff-2, commit 9541282) passed 25 checks, among them
+equivalence with the RTL, gate simulation, routing, DRC, LVS, IR drop and
+hold in both modes at every corner, and missed setup at SS by 29.0 ps. That
+run was made on the RTL before the reset change described below. On the
+current RTL the layout has been routed with no router marker (run route-5),
+but the ECO stage stops in detailed routing on a pin-access error
+(DRT-1231) whose cause is not yet found, so this RTL has no GDS and no
+sign-off run. The open items stand in `signoff/pending`, and
+[runs/route_5.rst](runs/route_5.rst) records the new layout.
+`make signoff` has not yet run from a clean checkout in one go.
 
 The RTL is frozen, with the outline below fixed in `flow/floorplan.tcl`.
 After freeze an RTL change needs a reason from a report, a review finding or
@@ -32,24 +33,29 @@ review R12, commit 4cf1065), and the whole flow ran again on it.
 
 ## Targets and results
 
-Measured on run signoff-2 (commit 9541282) unless the row says otherwise.
-Timing is `signoff`'s, on parasitics that it extracts from the final layout,
-with 5% derates and the register file's typical-only Liberty derated by
-10%, so every figure on a path through the macros is an estimate.
+Measured on run signoff-2 (commit 9541282, RTL before the reset change)
+unless the row says otherwise. Timing there is `signoff`'s, on parasitics
+that it extracts from the final layout, with 5% derates and the register
+file's typical-only Liberty derated by 10%, so every figure on a path
+through the macros is an estimate. Rows marked route-5 are the project's
+clock report on the extracted routed database of the current RTL, before
+the ECO.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock at SS (0.63 V, 100 C) | 1.111 ns, setup slack >= 0 | -29.0 ps on 18 endpoints in func (pending), +746.9 ps in shift; +0.04 ps in signoff-1 | signoff-2 |
+| Core clock at SS, current RTL | 1.111 ns, setup slack >= 0 | -17.0 ps routed, +5.5 ps after the ECO's setup session (OpenROAD, not sign-off) | route-5, eco-3 |
 | Hold at SS, TT and FF | >= 0 in both modes | +6.1 / +5.6 / +1.4 ps in func and in shift | signoff-2 |
-| Wakeup-select loop at SS | >= +50 ps | +77.4 ps | signoff-2, clock report |
-| Macro clock lead (R8) | 45 ps at FF to 200 ps at SS | 62.5 to 90.2 ps at FF, 118.0 to 145.4 ps at SS; no delay cell on a macro input | signoff-2, clock report |
+| Wakeup-select loop at SS | >= +50 ps | +77.4 ps; +84.9 ps on the current RTL | signoff-2 and route-5, clock report |
+| Macro clock lead (R8) | 45 ps at FF to 200 ps at SS | 62.5 to 90.2 ps at FF, 118.0 to 145.4 ps at SS; 56.3 to 80.7 and 97.3 to 120.0 ps on the current RTL; no delay cell on a macro input | signoff-2 and route-5, clock report |
 | Register clock skew, insertion | | 71.6 ps, 309.1 ps mean at SS; 45.3 ps, 184.9 ps at FF | signoff-2, clock report |
 | Clock slew at TT | <= 60 ps | 41.5 ps | signoff-2 |
-| Independent FMAs, eight threads | >= 875 per 1000 cycles | 970 | signoff-2 |
-| Dependent FMA interval | <= 11 cycles | 8 | signoff-2 |
-| RTL coverage | >= 90% of lines and branches | passes (99.9% lines, 99.5% branches at 3a30e1c) | signoff-2 |
-| Mutants caught | 26 of 30, 14 of 20 in control | passes, 3 survivors listed in doc/verification.rst | signoff-2 |
-| Cells | about 50,000 | 54,498 synthesized, 60,332 placed (1.21 of the plan, pending) | signoff-2, cell count |
+| Independent FMAs, eight threads | >= 875 per 1000 cycles | 970 | bench, 3439f0f |
+| Dependent FMA interval | <= 11 cycles | 8; 9 with a load return swept against each wakeup (R14) | bench, 3439f0f |
+| Reset (R12) | every output changes only at its clock's edges, ports close at the stated edges | passes in every bench run | bench, 3439f0f |
+| RTL coverage | >= 90% of lines and branches | passes | `signoff run --only coverage`, 3439f0f |
+| Mutants caught | 26 of 30, 14 of 20 in control | passes, 2 survivors, listed in doc/verification.rst | `signoff run --only mutants`, 3439f0f |
+| Cells | about 50,000 | 54,498 synthesized, 60,332 placed (1.21 of the plan, pending); 53,526 synthesized on the current RTL | signoff-2, cell count; route-5 |
 | Writeback queue depth | 2 to 6, nearest 50,000 cells | 2 | trial synthesis, f47e3aa |
 | SLVT share | <= 35% of cells | 9.5% | signoff-2, floorplan check |
 | Outline | about 3:2, fixed at freeze | 198.396 x 132.300 um, 26,248 um2, ratio 1.500 | flow/floorplan.tcl |
