@@ -594,7 +594,10 @@ order.
        the same cycle (an accumulator chain such as FMADD f0, f1, f2, f0)
      - The bit stays set until the new operation's own writeback.
    * - Two results for one register-file bank in one cycle
-     - One is written and the other waits. The order is free.
+     - One is written and the other waits, in round-robin order between the
+       bank's two threads (2b and 2b+1). The thread that was not written at
+       the bank's latest write goes first. After a core reset, with no write
+       to the bank since, the even thread goes first.
    * - An FMA result and a divider result for one thread's writeback queue
        in one cycle
      - The FMA result enters the queue. The divider holds its result until a
@@ -817,6 +820,62 @@ in the table is the first edge at which that access can be taken.
    * - ``rst_n`` rises, bus out of reset
      - The same bus readies stay low through the second ``axi_clk`` edge
        after ``rst_n`` rises and are high within 4 ``axi_clk`` edges.
+
+ECO revisions
+-------------
+
+Two revisions of the block differ from the base at the ports and registers
+described here. Each is built on its own from the base, so a revision has
+one of the changes, never both. Everything not named below is the same as in
+the base.
+
+Revision eco1, writeback priority
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When two results for one register-file bank meet in one cycle, the result
+that its thread's oldest waiting operation reads goes first. The waiting
+operation is the head of the thread's op queue in that cycle, and it reads
+the result when one of its sources (``op_rs1``, ``op_rs2``, ``op_rs3``, as
+the code uses them) is the result's destination register. Where both results
+are read in that way, or neither is, the base's round-robin order between the
+two threads holds, and a write under this rule counts as the bank's latest
+write for that order as well.
+
+Revision eco2, back-pressure flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ERROR_STATUS gains two fields in the bits that the base reserves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 20 60
+
+   * - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 8
+     - W1C
+     - 0 on ``rst_n``
+     - LOAD_BACKPRESSURE, set in the core cycle after a clock edge at which
+       ``load_valid`` is high and ``load_ready[load_thread]`` is low
+   * - 11:9
+     - RO
+     - 0 on ``rst_n``
+     - Thread of the first such return since bit 8 was clear, cleared with
+       bit 8
+
+Bit 8 is cleared by a write of 1 with ``s_axi_wstrb[1]`` high, and follows
+the rule of `Write timing`_ like ILLEGAL_OP: a set in the core cycle in which
+the clear acts wins, so bit 8 reads 1 and bits 11:9 hold the new thread. While
+bit 8 is set, later back-pressure of any thread leaves bits 11:9 unchanged.
+Bits 0 to 3 and bits 8 to 11 are independent, and a write clears only the
+fields whose bit is written with 1.
+
+A core reset alone clears bits 11:8 at the edge at which the core registers
+take their reset values, and no back-pressure is recorded while the core is in
+reset. A bus reset alone leaves them unchanged. The first access after either
+reset ends behaves as in the base.
 
 Performance
 -----------

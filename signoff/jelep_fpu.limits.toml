@@ -84,3 +84,8 @@ min = 875
 [[goal]]
 figure = "bench_dependent_fma_interval_cycles"
 max = 11
+
+# outline fixed at RTL freeze: 198.396 x 132.300 um, 3:2, 46% starting utilization outside the keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 26248
