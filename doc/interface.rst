@@ -858,7 +858,9 @@ ERROR_STATUS gains two fields in the bits that the base reserves.
      - W1C
      - 0 on ``rst_n``
      - LOAD_BACKPRESSURE, set in the core cycle after a clock edge at which
-       ``load_valid`` is high and ``load_ready[load_thread]`` is low
+       ``load_valid`` is high and thread ``load_thread`` has an issued load
+       without data but no free writeback entry for it, so that
+       ``load_ready[load_thread]`` is low
    * - 11:9
      - RO
      - 0 on ``rst_n``
