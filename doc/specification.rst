@@ -716,34 +716,64 @@ Timing closure
 --------------
 
 The flow repairs timing in four places: after placement, after the tree,
-on the global route and, as an ECO, on the extracted routed database. The
-first three read the functional constraints with ``scan_en`` left free and
-give the wakeup-select loop's registers 55 ps of extra setup uncertainty,
-so that the loop keeps its 50 ps margin. The ECO reads the constraints as
-sign-off does, with the parasitics read first so that the port budgets
-count from the same reference register.
+on the global route and, as the post-route timing fix, on the extracted
+routed database. The first three read the functional constraints with
+``scan_en`` left free and give the wakeup-select loop's registers 55 ps of
+extra setup uncertainty, so that the loop keeps its 50 ps margin. The timing
+fix reads the constraints as sign-off does, with the parasitics read first
+so that the port budgets count from the same reference register. The
+post-route timing fix is part of the base revision's flow (``make
+timing-fix``, ``flow/fix_*.tcl``, ``build/flow/fix.odb``). It is not one of
+the two functional ECOs, which are described below.
+
+Each stage repairs setup to a margin, because each later stage loses slack
+that the earlier estimate did not show: the tree and the global route each
+cost about 90 ps on the worst paths (runs cts-4 and route-5), and the
+extracted route another 22 ps against the global route (route-5). The
+margins are 20 ps after placement and after the tree, 25 ps on the global
+route and 15 ps in the timing fix, which covers the few ps by which
+OpenROAD's view and sign-off's differ. Repairs may swap cells to SLVT.
+Hold is repaired to 8 ps in the timing fix, against a difference of 3.6 ps
+between OpenROAD and sign-off at FF (signoff-2).
+
+Scan shift hold is repaired before routing. After the tree is built, the
+chains are stitched again in clock-tree order: each chain visits a leaf's
+flops in nearest-neighbour order and then the nearest branch, so chain
+neighbours share a leaf where they can, and the 16 chains stay equal. The
+tree stage then reads the shift constraints with both corners loaded and
+gives each scan input that misses a 10 ps hold margin at FF its own delay
+cell, so that setup at SS guards every change and no functional net is
+loaded.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
-   * - ECO phase
+   * - Timing-fix phase
      - Work
    * - Setup at SS
      - Sizing alone, and upsizing of the drivers of pins over the 320 ps
        slew limit and of register clock pins over 58 ps
    * - Hold in shift at FF
-     - Hold cells with ``scan_en`` at 1
+     - A delay cell on each late scan input alone, then hold cells for what
+       is left, with ``scan_en`` at 1
    * - Hold in func at FF
      - Hold cells with ``scan_en`` at 0, then legalization of the new and
        resized cells only and detailed routing of their nets
 
-Buffering is left out of the ECO because the resizer builds a buffered
-net from its global route, which the routed database does not hold for
-every net. The kit's clock gates pass the clock only when
+Buffering is left out of the timing fix because the resizer builds a
+buffered net from its global route, which the routed database does not hold
+for every net. The kit's clock gates pass the clock only when
 ``ENA + !ENA * SE`` holds, so OpenSTA stops the clock at every gate while
-``scan_en`` is held at 1. The ECO therefore reads a run-time copy of the
-sequential Liberty without that condition, as sign-off times the gates.
+``scan_en`` is held at 1. The timing fix and the tree's shift session
+therefore read a run-time copy of the sequential Liberty without that
+condition, as sign-off times the gates.
+
+An incremental detailed route on the routed block can stop with DRT-1231
+at a pin that lost its access point, on a net that the fix did not touch.
+The routing phase then writes that net to ``fix_access_nets.txt`` and
+stops, and make runs the phase again from the same database with that net's
+wires removed and routed afresh, up to five times.
 
 Readiness for the ECOs
 ----------------------

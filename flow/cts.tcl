@@ -250,6 +250,11 @@ if {$least_lead < 78 || $most_lead > 200} {
     error "cts: the macro clock lead is outside 78 to 200 ps at SS"
 }
 
+# Order the scan chains along the clock tree
+# Stitched after global placement, a chain links flops of different leaves at most steps, and each
+# such link meets the tree's full skew in shift hold. Chain neighbours now share a leaf where they can.
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Read the constraints again on the built tree
 flow_read_constraints_on_tree
 estimate_parasitics -placement
@@ -273,10 +278,11 @@ dict for {pin count} $hold_misses {
     puts "cts: hold before repair, $count endpoints at pin $pin"
 }
 
-# Repair setup, then hold at both corners
-# The platform bars the delay cells (HB*) with every other xp cell. Hold repair may use them, which
+# Repair setup with margin, then hold at both corners
+# Global routing has cost about 90 ps of setup against the placement estimate, so setup is repaired to
+# 20 ps here. The platform bars the delay cells (HB*) with every other xp cell. Hold repair may use them, which
 # takes about half as many cells as BUFx2 chains for the same delay.
-repair_timing -setup -skip_pin_swap -setup_margin 5
+repair_timing -setup -skip_pin_swap -setup_margin 20
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells HB*]
@@ -331,4 +337,4 @@ lappend lines [format "worst_hold_slack_ps %.1f" [sta::worst_slack -min]]
 lappend lines [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
 lappend lines "hold_buffers $hold_buffers"
 lappend lines "macro_input_hold_buffers [dict size $macro_hold_buffers]"
-flow_save cts $lines
+flow_save cts_tree $lines

@@ -1,7 +1,7 @@
 # Jelep-FPU final database and hand-off views
 
 source [file join [file dirname [info script]] setup.tcl]
-flow_open eco
+flow_open fix
 set block [ord::get_db_block]
 set views $flow_dir/views
 file mkdir $views
@@ -40,4 +40,4 @@ if {![file exists $views/jelep_fpu.spef] || [file size $views/jelep_fpu.spef] ==
     error "final: extraction gave no parasitics, so jelep_fpu.spef was not written"
 }
 write_sdc -no_timestamp $views/jelep_fpu.sdc
-puts "final: wrote final.odb, final.v, final.def and the views from eco.odb in [expr {[clock seconds] - $flow_start}] s"
+puts "final: wrote final.odb, final.v, final.def and the views from fix.odb in [expr {[clock seconds] - $flow_start}] s"

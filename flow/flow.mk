@@ -22,13 +22,13 @@ FLOW_INPUTS_pdn = $(FLOW_DIR)/floorplan.odb flow/setup.tcl flow/pdn.tcl
 FLOW_INPUTS_scan = $(FLOW_DIR)/pdn.odb flow/setup.tcl flow/scan.tcl
 FLOW_INPUTS_gpl = $(FLOW_DIR)/scan.odb flow/setup.tcl flow/gpl.tcl flow/scan_chains.tcl constraints/func/jelep_fpu.sdc
 FLOW_INPUTS_place = $(FLOW_DIR)/gpl.odb flow/setup.tcl flow/place.tcl flow/hold_report.tcl constraints/func/jelep_fpu.sdc
-FLOW_INPUTS_cts = $(FLOW_DIR)/place.odb flow/setup.tcl flow/corners.tcl flow/cts.tcl constraints/func/jelep_fpu.sdc
+FLOW_INPUTS_cts = $(FLOW_DIR)/place.odb flow/setup.tcl flow/corners.tcl flow/signoff_view.tcl flow/cts.tcl flow/scan_reorder.tcl flow/cts_shift.tcl flow/shift_hold.tcl constraints/func/jelep_fpu.sdc constraints/shift/jelep_fpu.sdc
 FLOW_INPUTS_route = $(FLOW_DIR)/cts.odb flow/setup.tcl flow/corners.tcl flow/route.tcl constraints/func/jelep_fpu.sdc
-FLOW_INPUTS_eco = $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef flow/setup.tcl flow/corners.tcl flow/signoff_view.tcl flow/eco_setup.tcl flow/eco_shift.tcl flow/eco.tcl constraints/func/jelep_fpu.sdc
+FLOW_INPUTS_fix = $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef flow/setup.tcl flow/corners.tcl flow/signoff_view.tcl flow/fix_setup.tcl flow/fix_shift.tcl flow/shift_hold.tcl flow/fix_route.tcl constraints/func/jelep_fpu.sdc constraints/shift/jelep_fpu.sdc
 
-FLOW_INPUTS_final = $(FLOW_DIR)/eco.odb flow/setup.tcl flow/final.tcl constraints/func/jelep_fpu.sdc
+FLOW_INPUTS_final = $(FLOW_DIR)/fix.odb flow/setup.tcl flow/final.tcl constraints/func/jelep_fpu.sdc
 
-.PHONY: synth floorplan pdn scan gpl place cts route eco final flow-force
+.PHONY: synth floorplan pdn scan gpl place cts route timing-fix final flow-force
 synth: $(FLOW_DIR)/synth.odb
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
@@ -37,7 +37,7 @@ gpl: $(FLOW_DIR)/gpl.odb
 place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
-eco: $(FLOW_DIR)/eco.odb
+timing-fix: $(FLOW_DIR)/fix.odb
 final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/views/jelep_fpu_SS.lib $(FLOW_DIR)/views/jelep_fpu_FF.lib
 
 # Hash the inputs
@@ -66,8 +66,8 @@ $(FLOW_DIR)/gpl.hash: $(FLOW_DIR)/scan.odb
 $(FLOW_DIR)/place.hash: $(FLOW_DIR)/gpl.odb
 $(FLOW_DIR)/cts.hash: $(FLOW_DIR)/place.odb
 $(FLOW_DIR)/route.hash: $(FLOW_DIR)/cts.odb
-$(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef
-$(FLOW_DIR)/final.hash: $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/fix.hash: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef
+$(FLOW_DIR)/final.hash: $(FLOW_DIR)/fix.odb
 
 # Synthesize with ORFS
 $(FLOW_DIR)/synth.odb: $(FLOW_DIR)/synth.hash
@@ -110,21 +110,31 @@ FLOW_REPORT_ONLY = || echo "flow: WARNING, the $(1) clock report failed, see $(F
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
 	$(FLOW_RUN) -log $(FLOW_DIR)/cts.log flow/cts.tcl
+	$(FLOW_RUN) -log $(FLOW_DIR)/cts_shift.log flow/cts_shift.tcl
 	$(call FLOW_CLOCK_REPORT,cts) $(call FLOW_REPORT_ONLY,cts)
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 	$(FLOW_RUN) -log $(FLOW_DIR)/route.log flow/route.tcl
 	$(call FLOW_CLOCK_REPORT,route) $(call FLOW_REPORT_ONLY,route)
 
-# Extract the routed database for the ECO's repair
+# Extract the routed database for the post-route timing fix
 $(FLOW_DIR)/route.spef: $(FLOW_DIR)/route.odb flow/setup.tcl flow/extract.tcl
 	EXTRACT_STAGE=route $(FLOW_RUN) -log $(FLOW_DIR)/route_extract.log flow/extract.tcl || (rm -f $@; false)
 
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
-	$(FLOW_RUN) -log $(FLOW_DIR)/eco_setup.log flow/eco_setup.tcl
-	$(FLOW_RUN) -log $(FLOW_DIR)/eco_shift.log flow/eco_shift.tcl
-	$(FLOW_RUN) -log $(FLOW_DIR)/eco.log flow/eco.tcl
-	$(call FLOW_CLOCK_REPORT,eco) $(call FLOW_REPORT_ONLY,eco)
+# Fix the last setup and shift-hold misses on the routed database
+# An incremental detailed route can stop on a pin that lost its access point (DRT-1231) on a net that
+# the fix did not touch. The routing phase then lists that net in fix_access_nets.txt and exits with
+# status 3, and is run again from the same database with that net routed afresh as well.
+$(FLOW_DIR)/fix.odb: $(FLOW_DIR)/fix.hash
+	rm -f $(FLOW_DIR)/fix_access_nets.txt
+	$(FLOW_RUN) -log $(FLOW_DIR)/fix_setup.log flow/fix_setup.tcl
+	$(FLOW_RUN) -log $(FLOW_DIR)/fix_shift.log flow/fix_shift.tcl
+	@for attempt in 1 2 3 4 5; do \
+	    echo "flow: routing the timing fix, attempt $$attempt"; \
+	    $(FLOW_RUN) -log $(FLOW_DIR)/fix_route_$$attempt.log flow/fix_route.tcl; status=$$?; \
+	    [ $$status -eq 3 ] || exit $$status; \
+	done; echo "flow: the timing fix did not route in five attempts"; exit 1
+	$(call FLOW_CLOCK_REPORT,fix) $(call FLOW_REPORT_ONLY,fix)
 
 # Write the final database, netlist and views, then stream the GDS with the platform's KLayout set-up
 # The LEF paths in the layer set-up count from the DEF's folder, and the register file has no layout.

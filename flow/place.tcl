@@ -11,14 +11,20 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # Buffer ports and repair slew, capacitance and fanout
+# A fanout bound splits wide data nets here, before the tree. Without it, the FMA's normalization
+# limit (x4_limit into the X5 increment registers) reached the global route as a 60-load BUFx24 net
+# whose registers sat 60 ps apart on the tree, and repairs on the route kept moving it (route-4).
 estimate_parasitics -placement
 buffer_ports
+set_max_fanout 24 [current_design]
 repair_design
 
 # Legalize, then repair setup on the legal placement
+# The clock tree and global routing each cost about 90 ps on the worst paths, so setup is repaired to
+# a margin of 20 ps, and the repair may swap cells to SLVT where that is the cheaper move.
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin 20
 detailed_placement
 
 # Check legality, connect the new cells' supply pins and check the grid

@@ -49,7 +49,7 @@ proc flow_incremental_overflow {report} {
 # again on the global route's parasitics, and only the nets that it touches are routed again.
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin 5
+repair_timing -setup -skip_pin_swap -setup_margin 25
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin 3
 set_dont_use [get_lib_cells HB*]
@@ -65,9 +65,9 @@ puts [format "route: global route overflow %d, setup %.1f ps after the first rep
 # Routing the repaired nets again can cost more than the repair won. In route-4 the worst FMA paths went
 # from +5.0 to -31.9 ps, mostly on a 60-load net whose new route reached a far clone, so up to two more
 # rounds size and buffer on the updated route.
-for {set round 2} {$round <= 3 && [sta::worst_slack -max] < 0} {incr round} {
+for {set round 2} {$round <= 3 && [sta::worst_slack -max] < 15} {incr round} {
     global_route -start_incremental
-    repair_timing -setup -skip_pin_swap -setup_margin 5
+    repair_timing -setup -skip_pin_swap -setup_margin 25
     detailed_placement
     file delete $congestion_report
     global_route -end_incremental -congestion_report_file $congestion_report

@@ -16,35 +16,60 @@ proc flow_read_signoff_constraints {{mode func}} {
     set_propagated_clock [all_clocks]
 }
 
-# Open a stage's database at one corner with free clock-gate arcs
+# Return a run-time copy of a sequential Liberty with free clock-gate arcs
 # The kit's clock gates pass the clock only "when (ENA) + (!ENA * SE)". With scan_en held at 1 in shift,
 # OpenSTA then stops the clock at every gate and leaves the gated registers untimed, and in func the
-# arcs depend on ENA. A run-time copy of each SEQ Liberty without that condition is read instead, so
-# that every gate passes the clock in both modes, as sign-off times it.
+# arcs depend on ENA. The copy drops that condition, so that every gate passes the clock in both modes,
+# as sign-off times it.
+proc flow_free_gate_library {library} {
+    global flow_dir
+    if {![string match *_SEQ_* $library]} {
+        return $library
+    }
+    file mkdir $flow_dir/lib
+    set source [open $library]
+    set text [read $source]
+    close $source
+    set count [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+    if {$count == 0} {
+        error "flow: no clock-gate condition found in $library"
+    }
+    set copy_path $flow_dir/lib/[file tail $library]
+    set copy [open $copy_path w]
+    puts -nonewline $copy $text
+    close $copy
+    return $copy_path
+}
+
+# Open a stage's database at one corner with free clock-gate arcs
 proc flow_open_signoff {stage corner} {
     global flow_dir platform_dir
     puts "flow: reading $stage.odb at $corner with free clock-gate arcs"
-    file mkdir $flow_dir/lib
     source $platform_dir/liberty_suppressions.tcl
     foreach vt {LVT SLVT} {
         foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_${corner}_nldm_*.lib*]] {
-            if {[string match *_SEQ_* $library]} {
-                set source [open $library]
-                set text [read $source]
-                close $source
-                set count [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
-                if {$count == 0} {
-                    error "flow: no clock-gate condition found in $library"
-                }
-                set library $flow_dir/lib/[file tail $library]
-                set copy [open $library w]
-                puts -nonewline $copy $text
-                close $copy
-            }
-            read_liberty $library
+            read_liberty [flow_free_gate_library $library]
         }
     }
     read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+    read_db $flow_dir/$stage.odb
+    source $platform_dir/setRC.tcl
+}
+
+# Open a stage's database at SS and FF with free clock-gate arcs
+proc flow_open_signoff_corners {stage} {
+    global flow_dir platform_dir
+    puts "flow: reading $stage.odb at SS and FF with free clock-gate arcs"
+    define_corners SS FF
+    source $platform_dir/liberty_suppressions.tcl
+    foreach corner {SS FF} {
+        foreach vt {LVT SLVT} {
+            foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_${corner}_nldm_*.lib*]] {
+                read_liberty -corner $corner [flow_free_gate_library $library]
+            }
+        }
+        read_liberty -corner $corner $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+    }
     read_db $flow_dir/$stage.odb
     source $platform_dir/setRC.tcl
 }

@@ -10,16 +10,25 @@ SUMMARY=build/signoff_summary.txt
 mkdir -p build/checks
 start=$(date +%s)
 : >"$SUMMARY"
+: >build/checks/stage_times.txt
 
 # Record one step's result
 record() {
     echo "$1 $2 $(( $(date +%s) - start )) s" | tee -a "$SUMMARY"
 }
 
-# Build to GDS
+# Build to GDS, one stage at a time
 echo "signoff: building through GDS (log build/checks/build.log)"
-make final THREADS="$THREADS" >build/checks/build.log 2>&1
-build_status=$?
+: >build/checks/build.log
+build_status=0
+for stage in synth floorplan pdn scan gpl place cts route timing-fix final; do
+    stage_start=$(date +%s)
+    if ! make "$stage" THREADS="$THREADS" >>build/checks/build.log 2>&1; then
+        build_status=1
+    fi
+    echo "stage $stage $(( $(date +%s) - stage_start )) s" | tee -a build/checks/stage_times.txt
+    [ "$build_status" -eq 0 ] || break
+done
 record build "$([ $build_status -eq 0 ] && echo PASS || echo FAIL)"
 if [ "$build_status" -ne 0 ]; then
     tail -n 30 build/checks/build.log

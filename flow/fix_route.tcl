@@ -1,9 +1,9 @@
-# Jelep-FPU timing ECO
+# Post-route timing fix, routing
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] signoff_view.tcl]
-flow_open_signoff eco_shift FF
+flow_open_signoff fix_shift FF
 set block [ord::get_db_block]
 
 # Cells and layers
@@ -18,11 +18,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 read_spef $flow_dir/route.spef
 flow_read_signoff_constraints
 set hold_before [sta::worst_slack -min]
-puts [format "eco: routed hold %.1f ps at FF" $hold_before]
+puts [format "fix: routed hold %.1f ps at FF" $hold_before]
 
 # Read every cell's master and place before the ECO
 set before {}
-set record [open $flow_dir/eco_before.txt]
+set record [open $flow_dir/fix_before.txt]
 while {[gets $record line] >= 0} {
     lassign $line name master x y
     dict set before $name [list $master [list $x $y]]
@@ -33,9 +33,9 @@ close $record
 global_route -start_incremental
 
 # Upsize slew drivers at FF, then repair hold with the delay cells allowed
-flow_upsize_slew_drivers eco
+flow_upsize_slew_drivers fix
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -skip_buffer_removal -hold_margin 5
+repair_timing -hold -skip_buffer_removal -hold_margin 8
 set_dont_use [get_lib_cells HB*]
 
 # Legalize the new and resized cells only
@@ -76,6 +76,21 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Add the nets whose pins lost access in an earlier attempt
+set access_file $flow_dir/fix_access_nets.txt
+if {[file exists $access_file]} {
+    set file [open $access_file]
+    foreach name [split [string trim [read $file]] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "fix: net $name of $access_file is not in the database"
+        }
+        dict set nets $name $net
+    }
+    close $file
+    puts "fix: [dict size $nets] nets with those of [file tail $access_file]"
+}
+
 # The global router only routes nets that change while it is open, and the earlier phases changed
 # cells in sessions of their own. Each net is therefore cut from one pin and joined again.
 dict for {name net} $nets {
@@ -126,28 +141,53 @@ dict for {name net} $nets {
     odb::dbGuide_create $net $m3 $m2 $box 0
     incr guided
 }
-puts "eco: gave guides to $guided local nets"
+puts "fix: gave guides to $guided local nets"
 if {[llength $unguided] > 0} {
-    error "eco: [llength $unguided] nets to route have no global route, for example [lrange $unguided 0 4]"
+    error "fix: [llength $unguided] nets to route have no global route, for example [lrange $unguided 0 4]"
 }
-puts "eco: $added cells added, $resized resized, $moved moved, [dict size $nets] nets to route again"
+puts "fix: $added cells added, $resized resized, $moved moved, [dict size $nets] nets to route again"
 set hold_after [sta::worst_slack -min]
 
 # Route the changed nets
 set markers 0
 if {[dict size $nets] > 0} {
     utl::teeStringBegin
-    detailed_route -output_drc $flow_dir/eco_drc.rpt -output_maze $flow_dir/eco_maze.log \
-        -droute_end_iter 64 -verbose 1
+    set failed [catch {
+        detailed_route -output_drc $flow_dir/fix_drc.rpt -output_maze $flow_dir/fix_maze.log \
+            -droute_end_iter 64 -verbose 1
+    } message]
     set router_log [utl::teeStringEnd]
+
+    # List the net of a pin without access point for the next attempt
+    if {$failed} {
+        if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} "$router_log $message" -> inst_name pin_name]} {
+            error "fix: detailed routing stopped: $message"
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+            error "fix: pin $inst_name/$pin_name of DRT-1231 is not on a net of the database"
+        }
+        set net_name [[[$inst findITerm $pin_name] getNet] getName]
+        if {[dict exists $nets $net_name]} {
+            error "fix: net $net_name lost access at $inst_name/$pin_name although it was routed afresh"
+        }
+        set file [open $access_file a]
+        puts $file $net_name
+        close $file
+        puts "fix: $inst_name/$pin_name has no access point, net $net_name is routed afresh in the next attempt"
+        exit 3
+    }
     set markers [lindex [regexp -all -inline {Number of violations = (\d+)} $router_log] end]
     if {$markers eq ""} {
-        error "eco: no violation count in the detailed router's report"
+        error "fix: no violation count in the detailed router's report"
     }
 }
 if {![design_is_routed -verbose]} {
-    write_db $flow_dir/eco_failed.odb
-    error "eco: some nets are not routed"
+    write_db $flow_dir/fix_failed.odb
+    error "fix: some nets are not routed"
 }
 
 # Fill every row again
@@ -155,18 +195,18 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 check_placement -verbose
 global_connect
 if {$markers > 0} {
-    write_db $flow_dir/eco_failed.odb
-    error "eco: $markers routing markers after the ECO"
+    write_db $flow_dir/fix_failed.odb
+    error "fix: $markers routing markers after the ECO"
 }
 
 # Save
 set setup_lines {}
-foreach phase {eco_setup eco_shift} {
+foreach phase {fix_setup fix_shift} {
     set report [open $flow_dir/$phase.rpt]
     lappend setup_lines {*}[split [string trim [read $report]] \n]
     close $report
 }
-flow_save eco [list {*}$setup_lines \
+flow_save fix [list {*}$setup_lines \
     [format "routed_hold_slack_ff_ps %.1f" $hold_before] \
     [format "repaired_hold_slack_ff_ps %.1f" $hold_after] \
     "cells_added $added" \

@@ -1,4 +1,4 @@
-# Jelep-FPU timing ECO, setup at SS
+# Post-route timing fix, setup at SS
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
@@ -16,11 +16,11 @@ read_spef $flow_dir/route.spef
 flow_read_signoff_constraints
 flow_tighten_loop
 set setup_before [sta::worst_slack -max]
-puts [format "eco_setup: routed setup %.1f ps at SS" $setup_before]
+puts [format "fix_setup: routed setup %.1f ps at SS" $setup_before]
 
 # Record every cell's master and place for the routing phase
 set before {}
-set record [open $flow_dir/eco_before.txt w]
+set record [open $flow_dir/fix_before.txt w]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
     puts $record [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -33,14 +33,14 @@ close $record
 # The incremental global route must be open while cells change, or the router's callback crashes.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning -setup_margin 5
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning -setup_margin 15
 
 # Upsize the drivers of pins over the slew limit
 # Register clock pins are held to 58 ps at SS. Sign-off allows 60 ps at TT, and SS reads about 4%
 # above TT on the clock leaves.
-flow_upsize_slew_drivers eco_setup 58
+flow_upsize_slew_drivers fix_setup 58
 set slew_violations [sta::max_slew_violation_count]
-puts "eco_setup: $slew_violations pins over the slew limit"
+puts "fix_setup: $slew_violations pins over the slew limit"
 set setup_after [sta::worst_slack -max]
 
 # Count the resized cells
@@ -50,9 +50,9 @@ foreach inst [$block getInsts] {
         lappend resized [$inst getName]
     }
 }
-set report [open $flow_dir/eco_setup.rpt w]
+set report [open $flow_dir/fix_setup.rpt w]
 puts $report [format "routed_setup_slack_ss_ps %.1f\nrepaired_setup_slack_ss_ps %.1f\ncells_resized_ss %d\nslew_violations_ss %d" \
     $setup_before $setup_after [llength $resized] $slew_violations]
 close $report
-puts [format "eco_setup: %d cells resized, setup %.1f ps at SS" [llength $resized] $setup_after]
-write_db $flow_dir/eco_setup.odb
+puts [format "fix_setup: %d cells resized, setup %.1f ps at SS" [llength $resized] $setup_after]
+write_db $flow_dir/fix_setup.odb

@@ -103,7 +103,7 @@ Icarus Verilog (the four-state and scan checks), Python 3 and ImageMagick
 | --- | --- |
 | `make ci` | the test command: lock, design, bench, mutants and coverage, the flow through global placement, the floorplan check and the early sign-off run (about 15 minutes on 8 threads) |
 | `make place` | synthesis, floorplan, power grid, scan, global placement and placement into `build/flow/` |
-| `make cts`, `make route`, `make eco` | the clock tree, routing with fill, and the timing ECO on the extracted routed database |
+| `make cts`, `make route`, `make timing-fix` | the clock tree with the scan chains in clock-tree order, routing with fill, and the post-route timing fix on the extracted routed database |
 | `make final` | the final database, GDS and hand-off views (`build/flow/final.gds`, `final.v`, `views/jelep_fpu.lef`, `.spef`, `.sdc`, `jelep_fpu_SS.lib`, `jelep_fpu_FF.lib`) |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make bench`, `make coverage`, `make mutants` | the testbench runs, coverage and mutants under `signoff` |
