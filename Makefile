@@ -10,6 +10,7 @@ export TMPDIR := /tmp
 all: place
 
 include flow/flow.mk
+include flow/units.mk
 include scripts/power.mk
 -include tb/tb.mk
 include scripts/checks.mk
