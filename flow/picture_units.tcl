@@ -1,7 +1,6 @@
 # Layout picture by unit
 
 set database $::env(UNITS_DB)
-set drawing $::env(UNITS_MVG)
 read_db $database
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -359,6 +358,7 @@ proc pixel_box {x0 y0 x1 y1} {
     return [format "%.1f,%.1f %.1f,%.1f" [expr {$x0 * $scale}] [expr {($die_height - $y1) * $scale}] \
         [expr {$x1 * $scale}] [expr {($die_height - $y0) * $scale}]]
 }
+set drawing $::env(UNITS_MVG)
 set file [open $drawing w]
 puts $file "viewbox 0 0 $width $height"
 puts $file "stroke none"

@@ -3,16 +3,19 @@
 UNITS_DIR = $(FLOW_DIR)/units
 UNITS_DB ?= $(FLOW_DIR)/route.odb
 UNITS_STAT = $(UNITS_DIR)/reports/asap7/jelep_fpu/base/synth_stat.txt
+UNITS_NETLIST = $(UNITS_DIR)/results/asap7/jelep_fpu/base/1_2_yosys.v
 
 .PHONY: unit-cells picture-units
 
 # Synthesize with every module kept and add up each unit's modules, then split the flat netlist
-# The settings are the flow's own, so only the hierarchy differs from synth.odb.
+# The settings are the flow's own, so only the hierarchy differs from synth.odb. ORFS stops at the
+# Yosys netlist, because the flow's constraints give the register-bus clock gate's pin its flat name.
 unit-cells: $(FLOW_DIR)/synth.odb
 	env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -C $(FLOW_HOME) \
 	    DESIGN_CONFIG=$(abspath flow/config.mk) DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
 	    WORK_HOME=$(abspath $(UNITS_DIR)) NUM_CORES=$(THREADS) \
-	    DONT_USE_CELLS='$(FLOW_DONT_USE)' SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 clean_synth synth
+	    DONT_USE_CELLS='$(FLOW_DONT_USE)' SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
+	    clean_synth $(abspath $(UNITS_NETLIST))
 	python3 scripts/unit_cells.py $(UNITS_STAT)
 	UNITS_DB=$(abspath $(FLOW_DIR))/synth.odb openroad -no_init -no_splash -exit -threads 1 \
 	    -log $(UNITS_DIR)/synth_units.log flow/picture_units.tcl

@@ -136,6 +136,16 @@ estimates.
      - 0
      - 6,966
      - `Reset change, new layout through routing <route_5.rst>`_
+   * - trial synthesis by unit
+     - b785de1
+     - synthesis with every module kept
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,414 (before scan)
+     - `Trial synthesis and WB_DEPTH <trial_synthesis.rst>`_
 
 Cell area is the standard-cell area after scan replacement, which sets the
 outline. Trial synthesis gives the range over the five depths before scan.
