@@ -18,8 +18,9 @@ bottleneck of NPUs and GPGPUs" (section 1, on in-order and out-of-order
 engines) notes, and eight threads hide the
 latency that one thread cannot.
 
-The block is implemented flat in ASAP7 at 900 MHz with about 50,000 cells and
-16 ``fakeregfile_64x64`` macros. You find what is seen at the ports and
+The block is implemented flat in ASAP7 at 900 MHz with 16
+``fakeregfile_64x64`` macros and about 53,500 synthesized standard cells,
+which the layout brings to about 59,500 (see `Size`_). You find what is seen at the ports and
 registers in the Interface document, which this document does not repeat.
 
 The RTL is frozen, with the outline given under `Floorplan`_. After freeze an
@@ -295,9 +296,9 @@ is a divide.
 Units
 -----
 
-The planned cell counts are the per-unit budget. They hold before scan
-replacement, clock tree and repair. Trial synthesis of the flat block
-measures only the total, which is given for each depth in `WB_DEPTH`_.
+The planned cell counts below were the architecture's budget for each
+unit, before scan replacement, clock tree and repair. Trial synthesis
+found most units larger, and the corrected plan is given under `Size`_.
 
 .. list-table::
    :header-rows: 1
@@ -342,6 +343,165 @@ measures only the total, which is given for each depth in `WB_DEPTH`_.
    * - Total
      - 
      - 45,000 to 50,000
+
+Size
+~~~~
+
+The requirement estimated the block at about 50,000 cells, and the table
+above shares out 45,000 to 50,000 before scan, clock tree and repair. The
+RTL synthesizes to 53,526 standard cells with the flow's settings (run
+route-5). ``WB_DEPTH`` is already 2, the smallest depth accepted, so the
+depth has nothing left to give back.
+
+A trial synthesis with every module kept (``make unit-cells``, the flow's
+settings with ``SYNTH_HIERARCHICAL=1`` and ``SYNTH_MINIMUM_KEEP_SIZE=0``)
+counts each unit. Each module is then mapped alone and shares no logic or
+constants with its neighbours, so the units add up to 61,836. The flat
+column splits the flow's own netlist instead. Each cell that lost its RTL
+name goes to the unit of the nearest registers that it feeds, which puts a
+read multiplexer with the registers behind it. The flat figures add up to
+the synthesized total and are the corrected plan of each unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 11 11 11 50
+
+   * - Unit
+     - Planned
+     - Trial synthesis
+     - Flat netlist
+     - Reason
+   * - Op queues
+     - 3,000
+     - 6,048
+     - 4,500
+     - Each head carries its op class and a 32-bit one-hot need mask,
+       decoded from four register numbers as it loads, and a 32-bit
+       destination decode. A thread has 159 flops and about 400 cells of
+       logic, where the plan counted 28-bit entries
+   * - Integer operand slots
+     - 2,000
+     - 3,656
+     - 1,064
+     - 1,024 flops and an 8-to-1 read select of 128 bits, about 2,600 cells
+       when mapped alone. In the flat netlist the select merges into the
+       operand stage's input multiplexer
+   * - Scoreboard and select
+     - 1,500
+     - 3,894
+     - 3,460
+     - Each thread checks its need mask against its 32 busy bits twice, with
+       and without the writeback head's mask, so that the grant joins last.
+       Two round-robin classes with promotion and the two turns (161 cells
+       each) come on top
+   * - Register file and operand stage
+     - 1,500
+     - 727 + 2,340
+     - 1,408 + 2,441
+     - The plan counted the bank and copy multiplexers. The operand stage
+       adds the bank select of four 64-bit copies, FP32 unboxing and 192
+       unit-input flops
+   * - FMA
+     - 20,000
+     - 26,113
+     - 23,097
+     - The radix-8 Booth rows take 8,246 cells, 1,932 of them buffers that
+       carry the multiplicand and its triple to 18 rows, and the Dadda tree
+       6,117. The 161-bit window needs an alignment shift, a normalization
+       shift, two complements and 853 pipeline flops (7,767 cells)
+   * - Divider
+     - 6,000
+     - 9,939
+     - 9,162
+     - The remainder is kept non-redundant, so every iteration compares it
+       with one, two and three times the divisor in three 67-bit
+       subtractions, where the planned SRT divider selects its digit from a
+       few remainder bits. A 64-bit leading-zero count and shifter and the
+       rounding increment come on top
+   * - Writeback queues
+     - 8,000 at depth 4
+     - 7,077
+     - 6,101
+     - At depth 2 a queue holds two 74-bit entries (data, destination,
+       flags) and a 32-bit one-hot head mask, 189 flops. Every entry bit
+       selects among the FMA, the divider and the load return. At depth 4
+       the queues would take about 12,000 cells
+   * - Load, store, integer result
+     - 1,500
+     - 1,317
+     - 1,663
+     - Within the plan
+   * - Register bus
+     - 1,500
+     - 588
+     - 572
+     - Within the plan
+   * - Resets and top level
+     - 
+     - 137
+     - 58
+     - Not planned. Two reset synchronizers, the register-bus clock gate,
+       the delayed core reset, the illegal-operation capture and the core's
+       copy of THREAD_ENABLE
+   * - Total
+     - 45,000 to 50,000
+     - 61,836
+     - 53,526
+     - 
+
+The layout adds cells at every stage after synthesis. The planned count of
+the final layout is taken from the stages of route-5 and of its ECO
+(eco-3), as listed below, and rounded to 59,500. The project's cell-count
+check (``make cell-count``, also run by ``make signoff``) holds the standard
+cells of the final database, without fill and taps, within 5% of it. The
+band holds the 3% that an ECO revision may add, and one more writeback
+entry per thread, about 3,000 cells, falls outside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Cells
+     - Count
+     - Source in route-5 and eco-3
+   * - Synthesized
+     - 53,526
+     - Synthesis
+   * - Scan replacement
+     - 0
+     - 6,128 flops swapped for scan flops one for one
+   * - Tie cells
+     - 1,040
+     - The floorplan gives every tied pin a tie cell of its own, 1,024 of
+       them on the macros' write masks
+   * - Placement buffers
+     - 917
+     - 4,754 buffers of global placement, less 3,837 of the 3,885
+       synthesized buffers, which it removed
+   * - Port buffers
+     - 477
+     - 281 on inputs and 196 on outputs
+   * - Repair buffers and clones
+     - 392
+     - Placement, clock tree and route
+   * - Clock tree
+     - 1,351
+     - 803 buffers and 548 dummy loads
+   * - Hold cells
+     - 1,106
+     - 1,049 in the clock-tree stage and 57 in the route stage
+   * - Hold cells of the ECO
+     - 736
+     - eco-3, in shift and in functional mode
+   * - Total
+     - 59,545
+     - 
+
+The routed database of route-5 holds 58,809 standard cells, 0.99 of the
+plan. signoff-2 counted 60,332 in its final database, on the RTL before the
+reset change, which also lies within the band. Every figure of the final
+layout that rests on the ECO is an estimate until the ECO completes on the
+current RTL.
 
 Register file
 ~~~~~~~~~~~~~

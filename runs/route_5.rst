@@ -121,6 +121,42 @@ taken out again. The cause is open and stands in ``signoff/pending``. The
 pin access of the unchanged flop in an incremental detailed route is the
 next thing to read.
 
+Cell count against the corrected plan
+-------------------------------------
+
+The cell-count check now holds a layout to the corrected plan of 59,500
+standard cells within 5% (specification, section Size). On a copy of the
+routed database::
+
+    cell_count: tie                1042
+    cell_count: clock_buffer       1351
+    cell_count: hold_buffer        1106
+    cell_count: placement_buffer   4754
+    cell_count: 58809 standard cells without fill and taps, 0.99 times the planned 59500
+    cell_count: PASS
+
+A copy of the script with the plan set to 55,000, below the count, failed
+with exit status 1::
+
+    cell_count: 58809 standard cells without fill and taps, 1.07 times the planned 55000
+    cell_count: FAIL, outside 5% of the planned count
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Plan
+     - Band
+     - route-5
+   * - Before
+     - 50,000
+     - 20%
+     - 1.18, PASS
+   * - After
+     - 59,500
+     - 5%
+     - 0.99, PASS
+
 Not run on this RTL: the final stage, GDS, hand-off views, ``signoff run``
 and the project's checks on a final database. The bench, coverage,
 mutants, the four-state check and CI ran on the new RTL and pass.

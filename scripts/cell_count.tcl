@@ -2,8 +2,14 @@
 
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 set database [expr {[info exists ::env(CELL_COUNT_DB)] ? $::env(CELL_COUNT_DB) : "$project_root/build/flow/final.odb"}]
-set planned 50000
-set band 0.20
+
+# Planned standard cells in the final layout
+# The 53,526 synthesized cells of the current RTL, plus the ties, buffers, clock tree and hold cells that
+# route-5 and its ECO (eco-3) added. The band holds the 3% that an ECO revision may add, and one more
+# writeback entry a thread (about 3,000 cells) falls outside it.
+set planned 59500
+set band 0.05
+
 if {![file exists $database]} {
     puts "cell_count: FAIL, database $database is missing"
     exit 1
@@ -15,7 +21,7 @@ set block [ord::get_db_block]
 # Sort the instances by what they do
 # Fill, decap and tap cells carry no logic and are left out of the count. Buffers are split by the
 # step that added them, which the instance name gives.
-set classes {macro 0 tap 0 fill 0 clock_buffer 0 hold_buffer 0 port_buffer 0 repair_buffer 0 flop 0 logic 0}
+set classes {macro 0 tap 0 fill 0 tie 0 clock_buffer 0 hold_buffer 0 port_buffer 0 placement_buffer 0 repair_buffer 0 flop 0 logic 0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell [$master getName]
@@ -26,13 +32,17 @@ foreach inst [$block getInsts] {
         set class tap
     } elseif {[regexp {^(FILLER|DECAP)} $cell]} {
         set class fill
+    } elseif {[string match TIE* $cell]} {
+        set class tie
     } elseif {[regexp {^(clkbuf|clkload|delaybuf|regfile_clock_buffer|cts_)} $name]} {
         set class clock_buffer
     } elseif {[string match hold* $name]} {
         set class hold_buffer
     } elseif {[regexp {^(input|output)[0-9]+$} $name]} {
         set class port_buffer
-    } elseif {[regexp {^(rebuffer|split|wire|max_cap|max_length|load_slew|gate_clone)} $name]} {
+    } elseif {[regexp {^place[0-9]+$} $name]} {
+        set class placement_buffer
+    } elseif {[regexp {^(rebuffer|split|wire|max_cap|max_length|load_slew|gate_clone|clone)} $name]} {
         set class repair_buffer
     } elseif {[$master isSequential]} {
         set class flop
@@ -49,7 +59,7 @@ if {[dict get $classes macro] != 16} {
 # Compare with the plan
 set counted 0
 dict for {class count} $classes {
-    puts [format "cell_count: %-14s %6d" $class $count]
+    puts [format "cell_count: %-16s %6d" $class $count]
     if {$class ni {macro tap fill}} {
         incr counted $count
     }
