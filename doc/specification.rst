@@ -775,6 +775,107 @@ The free area is about 3,870 um\ :sup:`2` in the west strip, 7,800 um\
 :sup:`2` in all. The 7,000 um\ :sup:`2` of cells fill 40% of it, which leaves
 room for the density limit over the FMA and for the ECOs.
 
+Placement as built
+~~~~~~~~~~~~~~~~~~
+
+The picture shows the routed cells of route-5 by unit (``make
+picture-units`` on its routed database). Flops, clock gates and macros are
+found by their RTL names, and every other cell takes the unit of the
+nearest registers that it feeds. In route-5 the macro rows stand as the
+floorplan stage places them: banks 0 and 2 from the west core edge to x =
+55.6 um, banks 1 and 3 from 101.3 to 154.7 um, and the north and south pins
+between the banks from 57.6 to 99.3 um. The west pins run from y = 32.2 to
+100.1 um, with ``idiv_`` below 53 um.
+
+.. figure:: ../runs/route_5_units.png
+
+   Routed cells of route-5 by unit
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 24 40
+
+   * - Unit
+     - Centroid (um)
+     - Middle 90% (um)
+     - Against the plan
+   * - Op queues
+     - 35, 96
+     - x 5 to 65, y 80 to 119
+     - West, but in the north half and up between banks 0 and 1
+   * - Integer operand slots
+     - 14, 57
+     - x 3 to 27, y 34 to 80
+     - Beside the op pins, as planned
+   * - Scoreboard and select
+     - 56, 93
+     - x 19 to 79, y 74 to 119
+     - West of the writeback queues, as planned
+   * - Operand stage
+     - 23, 50
+     - x 6 to 45, y 7 to 106
+     - At the west edge beside the integer slots, not in the middle of the
+       band
+   * - Writeback queues
+     - 102, 91
+     - x 67 to 140, y 76 to 111
+     - In the north of the band, below bank 1 and the pins west of it, not
+       split into a north and a south half
+   * - FMA
+     - 100, 60
+     - x 32 to 168, y 43 to 76
+     - Across the middle of the band, not in the east half
+   * - Divider
+     - 74, 27
+     - x 34 to 98, y 7 to 41
+     - South-center between banks 2 and 3, not southwest
+   * - Load, store, integer result
+     - 76, 89
+     - x 3 to 102, y 7 to 130
+     - North-center near the load and store pins, as planned
+   * - Register bus
+     - 78, 44
+     - x 60 to 91, y 2 to 91
+     - South-center near its pins, as planned
+
+The placement therefore follows the data flow only in part. The read data
+of all banks does not converge in the middle of the band. The operand stage
+sits at the west edge, where the integer slots feed it through 1,030 nets
+and banks 0 and 2 lie close. The read data of banks 1 and 3 leaves their
+pin channels 90 to 120 um east of the stage's centroid. The FMA lies between its operands in the west and
+the writeback queues near bank 1, which take its results. Note also that
+the pin channels between facing macros hold 2,937 cells (308 um\ :sup:`2`,
+density 0.23), among them the 1,024 ties of the write masks, although the
+channels were planned free of cells.
+
+The area east of the macro rows and below the keep-out (x = 154.7 to
+196.2 um, y = 2.2 to 92.6 um) has 3,685 um\ :sup:`2` of rows and holds
+347 um\ :sup:`2` of cells, a density of 0.09. 3,193 of its 3,281 cells
+belong to the FMA. Over the whole core the cells fill 0.42 of the rows. In
+a grid of bins 20 um wide and 22 um tall, the band between y = 44 and
+110 um holds 0.53 to 0.73 west of x = 139 um, while the two bins above
+bank 3 (x = 99 to 139 um, y = 22 to 44 um) hold 0.36 and 0.15. The east
+area stays empty for these reasons.
+
+* Global placement runs at a target density of 0.60. The 7,145 um\
+  :sup:`2` of cells after global placement need 11,900 um\ :sup:`2` of the
+  17,992 um\ :sup:`2` of rows at that density, so about a third of the
+  rows can stay empty, and the placer leaves them where no net pulls.
+* No pin stands on the east edge, and the only pins east of the macro rows
+  are the 33 scan pins. Every unit that the FMA connects to lies west of
+  x = 110 um.
+* The 241 pins of the west edge pull the op queues, the integer slots and,
+  through the slots, the operand stage to the west edge.
+
+A global placement of route-5's scan database at a target density of 0.50,
+with everything else as in the flow, spread the cells into this area. Its
+density there rose to 0.25 (906 um\ :sup:`2`, mostly FMA and writeback
+cells) and the FMA's centroid moved from x = 100 to 113 um. The wire length
+estimate rose from 372,775 to 404,615 um (8.5%) and the placement's setup
+slack fell from +16.7 to +3.7 ps. That placement was not legalized or
+routed. Its bins east of x = 139 um and below y = 44 um stayed at 0.23
+or less.
+
 Keep-out
 ~~~~~~~~
 

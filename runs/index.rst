@@ -146,6 +146,16 @@ estimates.
      - n/a
      - 7,414 (before scan)
      - `Trial synthesis and WB_DEPTH <trial_synthesis.rst>`_
+   * - gpl trial
+     - b785de1
+     - global placement at density 0.50, route-5's scan database
+     - +3.7 (global placement)
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - 6,966
+     - `Reset change, new layout through routing <route_5.rst>`_
 
 Cell area is the standard-cell area after scan replacement, which sets the
 outline. Trial synthesis gives the range over the five depths before scan.

@@ -157,6 +157,48 @@ with exit status 1::
      - 5%
      - 0.99, PASS
 
+Placement by unit
+-----------------
+
+``make picture-units`` on a copy of the routed database drew
+``route_5_units.png`` and printed where each unit lies (18 s)::
+
+    units: FMA                          ( 100.0  60.0) ( 31.8  43.1)-(168.0  75.5) ( 16.7   2.3)-(194.6  84.1)
+    units: Operand stage                (  23.4  50.2) (  5.5   7.4)-( 44.6 106.2) (  2.9   2.3)-(174.2 117.6)
+    units: whole core, 17992 um2 of rows, 58809 cells of 7585 um2, density 0.42, ...
+    units: east of the macros below the keep-out, 3685 um2 of rows, 3281 cells of 347 um2, density 0.09, most from fma 3193 ...
+    units: pin channels, 1334 um2 of rows, 2937 cells of 308 um2, density 0.23, most from regfile 1404 operand 677 ...
+
+The area east of the macro rows stays nearly empty. To see what would fill
+it, global placement ran once more on a copy of route-5's scan database with
+a target density of 0.50 and the stage's script otherwise unchanged (4
+threads, 356 s). The same report on both global placements:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Density 0.60 (route-5)
+     - Density 0.50 (trial)
+   * - Cells, east of the macros below the keep-out
+     - 3,164 (333 um2, 0.09)
+     - 7,313 (906 um2, 0.25)
+   * - FMA centroid (um)
+     - 99.9, 60.0
+     - 112.9, 58.5
+   * - Half-perimeter wire length (um)
+     - 372,775
+     - 404,615
+   * - Setup slack after global placement (ps)
+     - +16.7
+     - +3.7
+   * - Standard cells
+     - 55,486
+     - 56,050
+
+The trial was neither legalized nor routed, and the flow keeps 0.60. The
+placement findings stand in the specification, section Placement as built.
+
 Not run on this RTL: the final stage, GDS, hand-off views, ``signoff run``
 and the project's checks on a final database. The bench, coverage,
 mutants, the four-state check and CI ran on the new RTL and pass.
