@@ -450,7 +450,7 @@ the synthesized total and are the corrected plan of each unit.
      - 
 
 The layout adds cells at every stage after synthesis. The planned count of
-the final layout is taken from the stages of route-5 and of its ECO
+the final layout is taken from the stages of route-5 and of its timing fix
 (eco-3), as listed below, and rounded to 59,500. The project's cell-count
 check (``make cell-count``, also run by ``make signoff``) holds the standard
 cells of the final database, without fill and taps, within 5% of it. The
@@ -490,7 +490,7 @@ entry per thread, about 3,000 cells, falls outside it.
    * - Hold cells
      - 1,106
      - 1,049 in the clock-tree stage and 57 in the route stage
-   * - Hold cells of the ECO
+   * - Hold cells of the timing fix
      - 736
      - eco-3, in shift and in functional mode
    * - Total
@@ -499,9 +499,8 @@ entry per thread, about 3,000 cells, falls outside it.
 
 The routed database of route-5 holds 58,809 standard cells, 0.99 of the
 plan. signoff-2 counted 60,332 in its final database, on the RTL before the
-reset change, which also lies within the band. Every figure of the final
-layout that rests on the ECO is an estimate until the ECO completes on the
-current RTL.
+reset change, which also lies within the band. The 736 cells of eco-3 stay
+an estimate until the timing fix completes on the current RTL.
 
 Register file
 ~~~~~~~~~~~~~

@@ -5,8 +5,8 @@ set database [expr {[info exists ::env(CELL_COUNT_DB)] ? $::env(CELL_COUNT_DB) :
 
 # Planned standard cells in the final layout
 # The 53,526 synthesized cells of the current RTL, plus the ties, buffers, clock tree and hold cells that
-# route-5 and its ECO (eco-3) added. The band holds the 3% that an ECO revision may add, and one more
-# writeback entry a thread (about 3,000 cells) falls outside it.
+# route-5 and its timing fix (eco-3) added. The band holds the 3% that an ECO revision may add, and one
+# more writeback entry a thread (about 3,000 cells) falls outside it.
 set planned 59500
 set band 0.05
 
