@@ -841,8 +841,9 @@ The placement therefore follows the data flow only in part. The read data
 of all banks does not converge in the middle of the band. The operand stage
 sits at the west edge, where the integer slots feed it through 1,030 nets
 and banks 0 and 2 lie close. The read data of banks 1 and 3 leaves their
-pin channels 90 to 120 um east of the stage's centroid. The FMA lies between its operands in the west and
-the writeback queues near bank 1, which take its results. Note also that
+pin channels 90 to 120 um east of the stage's centroid. The FMA lies
+between its operands in the west and the writeback queues near bank 1,
+which take its results. Note also that
 the pin channels between facing macros hold 2,937 cells (308 um\ :sup:`2`,
 density 0.23), among them the 1,024 ties of the write masks, although the
 channels were planned free of cells.
@@ -859,12 +860,13 @@ area stays empty for these reasons.
 * Global placement runs at a target density of 0.60. The 7,145 um\
   :sup:`2` of cells after global placement need 11,900 um\ :sup:`2` of the
   17,992 um\ :sup:`2` of rows at that density, so about a third of the
-  rows can stay empty, and the placer leaves them where no net pulls.
+  rows can stay empty.
 * No pin stands on the east edge, and the only pins east of the macro rows
   are the 33 scan pins. Every unit that the FMA connects to lies west of
   x = 110 um.
-* The 241 pins of the west edge pull the op queues, the integer slots and,
-  through the slots, the operand stage to the west edge.
+* The 241 pins of the west edge connect to the op queues and the integer
+  slots, and the slots feed the operand stage through 1,030 nets. All three
+  lie at the west edge.
 
 A global placement of route-5's scan database at a target density of 0.50,
 with everything else as in the flow, spread the cells into this area. Its
