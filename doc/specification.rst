@@ -18,8 +18,9 @@ bottleneck of NPUs and GPGPUs" (section 1, on in-order and out-of-order
 engines) notes, and eight threads hide the
 latency that one thread cannot.
 
-The block is implemented flat in ASAP7 at 900 MHz with about 50,000 cells and
-16 ``fakeregfile_64x64`` macros. You find what is seen at the ports and
+The block is implemented flat in ASAP7 at 900 MHz with 16
+``fakeregfile_64x64`` macros and about 53,500 synthesized standard cells,
+which the layout brings to about 59,500 (see `Size`_). You find what is seen at the ports and
 registers in the Interface document, which this document does not repeat.
 
 The RTL is frozen, with the outline given under `Floorplan`_. After freeze an
@@ -295,9 +296,9 @@ is a divide.
 Units
 -----
 
-The planned cell counts are the per-unit budget. They hold before scan
-replacement, clock tree and repair. Trial synthesis of the flat block
-measures only the total, which is given for each depth in `WB_DEPTH`_.
+The planned cell counts below were the architecture's budget for each
+unit, before scan replacement, clock tree and repair. Trial synthesis
+found most units larger, and the corrected plan is given under `Size`_.
 
 .. list-table::
    :header-rows: 1
@@ -342,6 +343,164 @@ measures only the total, which is given for each depth in `WB_DEPTH`_.
    * - Total
      - 
      - 45,000 to 50,000
+
+Size
+~~~~
+
+The requirement estimated the block at about 50,000 cells, and the table
+above shares out 45,000 to 50,000 before scan, clock tree and repair. The
+RTL synthesizes to 53,526 standard cells with the flow's settings (run
+route-5). ``WB_DEPTH`` is already 2, the smallest depth accepted, so the
+depth has nothing left to give back.
+
+A trial synthesis with every module kept (``make unit-cells``, the flow's
+settings with ``SYNTH_HIERARCHICAL=1`` and ``SYNTH_MINIMUM_KEEP_SIZE=0``)
+counts each unit. Each module is then mapped alone and shares no logic or
+constants with its neighbours, so the units add up to 61,836. The flat
+column splits the flow's own netlist instead. Each cell that lost its RTL
+name goes to the unit of the nearest registers that it feeds, which puts a
+read multiplexer with the registers behind it. The flat figures add up to
+the synthesized total and are the corrected plan of each unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 11 11 11 50
+
+   * - Unit
+     - Planned
+     - Trial synthesis
+     - Flat netlist
+     - Reason
+   * - Op queues
+     - 3,000
+     - 6,048
+     - 4,500
+     - Each head carries its op class and a 32-bit one-hot need mask,
+       decoded from four register numbers as it loads, and a 32-bit
+       destination decode. A thread has 159 flops and about 400 cells of
+       logic, where the plan counted 28-bit entries
+   * - Integer operand slots
+     - 2,000
+     - 3,656
+     - 1,064
+     - 1,024 flops and an 8-to-1 read select of 128 bits, about 2,600 cells
+       when mapped alone. In the flat netlist the select merges into the
+       operand stage's input multiplexer
+   * - Scoreboard and select
+     - 1,500
+     - 3,894
+     - 3,460
+     - Each thread checks its need mask against its 32 busy bits twice, with
+       and without the writeback head's mask, so that the grant joins last.
+       Two round-robin classes with promotion and the two turns (161 cells
+       each) come on top
+   * - Register file and operand stage
+     - 1,500
+     - 727 + 2,340
+     - 1,408 + 2,441
+     - The plan counted the bank and copy multiplexers. The operand stage
+       adds the bank select of four 64-bit copies, FP32 unboxing and 192
+       unit-input flops
+   * - FMA
+     - 20,000
+     - 26,113
+     - 23,097
+     - The radix-8 Booth rows take 8,246 cells, 1,932 of them buffers that
+       carry the multiplicand and its triple to 18 rows, and the Dadda tree
+       6,117. The 161-bit window needs an alignment shift, a normalization
+       shift, two complements and 853 pipeline flops (7,767 cells)
+   * - Divider
+     - 6,000
+     - 9,939
+     - 9,162
+     - The remainder is kept non-redundant, so every iteration compares it
+       with one, two and three times the divisor in three 67-bit
+       subtractions, where the planned SRT divider selects its digit from a
+       few remainder bits. A 64-bit leading-zero count and shifter and the
+       rounding increment come on top
+   * - Writeback queues
+     - 8,000 at depth 4
+     - 7,077
+     - 6,101
+     - At depth 2 a queue holds two 74-bit entries (data, destination,
+       flags) and a 32-bit one-hot head mask, 189 flops. Every entry bit
+       selects among the FMA, the divider and the load return. At depth 4
+       the queues would take about 12,000 cells
+   * - Load, store, integer result
+     - 1,500
+     - 1,317
+     - 1,663
+     - Within the plan
+   * - Register bus
+     - 1,500
+     - 588
+     - 572
+     - Within the plan
+   * - Resets and top level
+     - 
+     - 137
+     - 58
+     - Not planned. Two reset synchronizers, the register-bus clock gate,
+       the delayed core reset, the illegal-operation capture and the core's
+       copy of THREAD_ENABLE
+   * - Total
+     - 45,000 to 50,000
+     - 61,836
+     - 53,526
+     - 
+
+The layout adds cells at every stage after synthesis. The planned count of
+the final layout is taken from the stages of route-5 and of its timing fix
+(eco-3), as listed below, and rounded to 59,500. The project's cell-count
+check (``make cell-count``, also run by ``make signoff``) holds the standard
+cells of the final database, without fill and taps, within 5% of it. The
+band holds the 3% that an ECO revision may add, and one more writeback
+entry per thread, about 3,000 cells, falls outside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Cells
+     - Count
+     - Source in route-5 and eco-3
+   * - Synthesized
+     - 53,526
+     - Synthesis
+   * - Scan replacement
+     - 0
+     - 6,128 flops swapped for scan flops one for one
+   * - Tie cells
+     - 1,040
+     - The floorplan gives every tied pin a tie cell of its own, 1,024 of
+       them on the macros' write masks
+   * - Placement buffers
+     - 917
+     - 4,754 buffers of global placement, less 3,837 of the 3,885
+       synthesized buffers, which it removed
+   * - Port buffers
+     - 477
+     - 281 on inputs and 196 on outputs
+   * - Repair buffers and clones
+     - 392
+     - Placement, clock tree and route
+   * - Clock tree
+     - 1,351
+     - 803 buffers and 548 dummy loads
+   * - Hold cells
+     - 1,106
+     - 1,049 in the clock-tree stage and 57 in the route stage
+   * - Hold cells of the timing fix
+     - 736
+     - eco-3, in shift and in functional mode
+   * - Total
+     - 59,545
+     - 
+
+The routed database of route-5 holds 58,809 standard cells, 0.99 of the
+plan. signoff-2 counted 60,332 in its final database, on the RTL before the
+reset change, which also lies within the band. The 736 cells of eco-3 stay
+an estimate until the timing fix completes on the current RTL.
 
 Register file
 ~~~~~~~~~~~~~
@@ -614,6 +773,109 @@ The free area is about 3,870 um\ :sup:`2` in the west strip, 7,800 um\
 :sup:`2` in the band and 5,750 um\ :sup:`2` in the east part, 17,400 um\
 :sup:`2` in all. The 7,000 um\ :sup:`2` of cells fill 40% of it, which leaves
 room for the density limit over the FMA and for the ECOs.
+
+Placement as built
+~~~~~~~~~~~~~~~~~~
+
+The picture shows the routed cells of route-5 by unit (``make
+picture-units`` on its routed database). Flops, clock gates and macros are
+found by their RTL names, and every other cell takes the unit of the
+nearest registers that it feeds. In route-5 the macro rows stand as the
+floorplan stage places them: banks 0 and 2 from the west core edge to x =
+55.6 um, banks 1 and 3 from 101.3 to 154.7 um, and the north and south pins
+between the banks from 57.6 to 99.3 um. The west pins run from y = 32.2 to
+100.1 um, with ``idiv_`` below 53 um.
+
+.. figure:: ../runs/route_5_units.png
+
+   Routed cells of route-5 by unit
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 24 40
+
+   * - Unit
+     - Centroid (um)
+     - Middle 90% (um)
+     - Against the plan
+   * - Op queues
+     - 35, 96
+     - x 5 to 65, y 80 to 119
+     - West, but in the north half and up between banks 0 and 1
+   * - Integer operand slots
+     - 14, 57
+     - x 3 to 27, y 34 to 80
+     - Beside the op pins, as planned
+   * - Scoreboard and select
+     - 56, 93
+     - x 19 to 79, y 74 to 119
+     - West of the writeback queues, as planned
+   * - Operand stage
+     - 23, 50
+     - x 6 to 45, y 7 to 106
+     - At the west edge beside the integer slots, not in the middle of the
+       band
+   * - Writeback queues
+     - 102, 91
+     - x 67 to 140, y 76 to 111
+     - In the north of the band, below bank 1 and the pins west of it, not
+       split into a north and a south half
+   * - FMA
+     - 100, 60
+     - x 32 to 168, y 43 to 76
+     - Across the middle of the band, not in the east half
+   * - Divider
+     - 74, 27
+     - x 34 to 98, y 7 to 41
+     - South-center between banks 2 and 3, not southwest
+   * - Load, store, integer result
+     - 76, 89
+     - x 3 to 102, y 7 to 130
+     - North-center near the load and store pins, as planned
+   * - Register bus
+     - 78, 44
+     - x 60 to 91, y 2 to 91
+     - South-center near its pins, as planned
+
+The placement therefore follows the data flow only in part. The read data
+of all banks does not converge in the middle of the band. The operand stage
+sits at the west edge, where the integer slots feed it through 1,030 nets
+and banks 0 and 2 lie close. The read data of banks 1 and 3 leaves their
+pin channels 90 to 120 um east of the stage's centroid. The FMA lies
+between its operands in the west and the writeback queues near bank 1,
+which take its results. Note also that
+the pin channels between facing macros hold 2,937 cells (308 um\ :sup:`2`,
+density 0.23), among them the 1,024 ties of the write masks, although the
+channels were planned free of cells.
+
+The area east of the macro rows and below the keep-out (x = 154.7 to
+196.2 um, y = 2.2 to 92.6 um) has 3,685 um\ :sup:`2` of rows and holds
+347 um\ :sup:`2` of cells, a density of 0.09. 3,193 of its 3,281 cells
+belong to the FMA. Over the whole core the cells fill 0.42 of the rows. In
+a grid of bins 20 um wide and 22 um tall, the band between y = 44 and
+110 um holds 0.53 to 0.73 west of x = 139 um, while the two bins above
+bank 3 (x = 99 to 139 um, y = 22 to 44 um) hold 0.36 and 0.15. The east
+area stays empty for these reasons.
+
+* Global placement runs at a target density of 0.60. The 7,145 um\
+  :sup:`2` of cells after global placement need 11,900 um\ :sup:`2` of the
+  17,992 um\ :sup:`2` of rows at that density, so about a third of the
+  rows can stay empty.
+* No pin stands on the east edge, and the only pins east of the macro rows
+  are the 33 scan pins. Every unit that the FMA connects to lies west of
+  x = 110 um.
+* The 241 pins of the west edge connect to the op queues and the integer
+  slots, and the slots feed the operand stage through 1,030 nets. All three
+  lie at the west edge.
+
+A global placement of route-5's scan database at a target density of 0.50,
+with everything else as in the flow, spread the cells into this area. Its
+density there rose to 0.25 (906 um\ :sup:`2`, mostly FMA and writeback
+cells) and the FMA's centroid moved from x = 100 to 113 um. The wire length
+estimate rose from 372,775 to 404,615 um (8.5%) and the placement's setup
+slack fell from +16.7 to +3.7 ps. That placement was not legalized or
+routed. Its bins east of x = 139 um and below y = 44 um stayed at 0.23
+or less.
 
 Keep-out
 ~~~~~~~~
