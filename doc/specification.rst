@@ -995,8 +995,10 @@ extracted route another 22 ps against the global route (route-5). The
 margins are 20 ps after placement and after the tree, 25 ps on the global
 route and 15 ps in the timing fix, which covers the few ps by which
 OpenROAD's view and sign-off's differ. Repairs may swap cells to SLVT.
-Hold is repaired to 8 ps in the timing fix, against a difference of 3.6 ps
-between OpenROAD and sign-off at FF (signoff-2).
+Hold is repaired to 8 ps on the global route, before detailed routing, and
+to 5 ps in the timing fix, against a difference of 3.6 ps between OpenROAD
+and sign-off at FF (signoff-2). A margin of 8 ps in the timing fix had cost
+601 more hold cells after routing (fix-3).
 
 Scan shift hold is repaired before routing. After the tree is built, the
 chains are stitched again in clock-tree order: each chain visits a leaf's

@@ -35,7 +35,7 @@ global_route -start_incremental
 # Upsize slew drivers at FF, then repair hold with the delay cells allowed
 flow_upsize_slew_drivers fix
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -skip_buffer_removal -hold_margin 8
+repair_timing -hold -skip_buffer_removal -hold_margin 5
 set_dont_use [get_lib_cells HB*]
 
 # Legalize the new and resized cells only

@@ -19,14 +19,13 @@ puts [format "fix_shift: routed hold %.1f ps at FF in shift" $hold_before]
 
 # Delay the late scan inputs alone
 source [file join [file dirname [info script]] shift_hold.tcl]
-set hold_margin 8.0
-set delay_count [repair_scan_inputs shift_hold $hold_margin]
+set delay_count [repair_scan_inputs shift_hold 8.0]
 global_connect
 
 # Repair the remaining hold misses with the delay cells allowed
 global_route -start_incremental
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -skip_buffer_removal -hold_margin $hold_margin
+repair_timing -hold -skip_buffer_removal -hold_margin 5
 set_dont_use [get_lib_cells HB*]
 set hold_after [sta::worst_slack -min]
 

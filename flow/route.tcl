@@ -51,7 +51,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin 25
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 8
 set_dont_use [get_lib_cells HB*]
 detailed_placement
 set congestion_report $flow_dir/route_congestion_repaired.rpt
