@@ -80,14 +80,14 @@ Specification and Interface documents describe the fixed design.
      - The writeback-priority ECO puts a compare of queue heads against
        waiting sources in front of the bank arbiters, inside the single-cycle
        wakeup-select loop. That adds about 160 to 180 ps at SS to a loop near
-       zero slack, and the ECO can neither re-pipeline nor exceed 3% of cells.
+       zero slack, and the timing fix can neither re-pipeline nor exceed 3% of cells.
      - serious
      - Each bank arbiter keeps its priority in a register. The ECO changes
        only its next-state logic, computed a cycle ahead from next-state
        values (R13). The base loop closes with at least 50 ps of setup slack
        at SS.
      - ``scripts/clock_report.tcl`` at SS on the routed, extracted database
-       (``make signoff`` and the clock tree, route and ECO stages), which
+       (``make signoff`` and the clock tree, route and timing-fix stages), which
        fails below 50 ps on the paths between the select, writeback-queue and
        op-queue registers. The ``eco1`` timing run is compared with it.
    * - R6
@@ -127,7 +127,7 @@ Specification and Interface documents describe the fixed design.
      - Macro clock pins arrive at least 45 ps early at FF (about 80 ps at SS)
        and at most 200 ps early at SS.
      - ``scripts/clock_report.tcl`` at SS and FF after the clock tree, route
-       and ECO stages and in ``make signoff``. It reports macro clock arrival
+       and timing-fix stages and in ``make signoff``. It reports macro clock arrival
        minus mean register arrival, hold on the macro inputs and the count of
        delay cells on them, which must be zero, and fails outside the
        window.
@@ -214,7 +214,7 @@ A second review of the plan, by the same method, found three more cases.
        Specification, section Readiness for the ECOs. The base needs no
        change.
      - Not built yet. The ``eco1`` bench gets a directed run of this case, and
-       the loop's 50 ps at SS in the base timing is kept for the ECO's two
+       the loop's 50 ps at SS in the base timing is kept for the timing fix's two
        added gates.
    * - R14
      - Where woken threads and threads that were only passed over share one

@@ -451,7 +451,7 @@ the synthesized total and are the corrected plan of each unit.
 
 The layout adds cells at every stage after synthesis. The planned count of
 the final layout is taken from the stages of route-5 and of its timing fix
-(eco-3), as listed below, and rounded to 59,500. The project's cell-count
+(fix-3), as listed below, and rounded to 59,500. The project's cell-count
 check (``make cell-count``, also run by ``make signoff``) holds the standard
 cells of the final database, without fill and taps, within 5% of it. The
 band holds the 3% that an ECO revision may add, and one more writeback
@@ -463,7 +463,7 @@ entry per thread, about 3,000 cells, falls outside it.
 
    * - Cells
      - Count
-     - Source in route-5 and eco-3
+     - Source in route-5 and fix-3
    * - Synthesized
      - 53,526
      - Synthesis
@@ -492,14 +492,14 @@ entry per thread, about 3,000 cells, falls outside it.
      - 1,049 in the clock-tree stage and 57 in the route stage
    * - Hold cells of the timing fix
      - 736
-     - eco-3, in shift and in functional mode
+     - fix-3, in shift and in functional mode
    * - Total
      - 59,545
      - 
 
 The routed database of route-5 holds 58,809 standard cells, 0.99 of the
 plan. signoff-2 counted 60,332 in its final database, on the RTL before the
-reset change, which also lies within the band. The 736 cells of eco-3 stay
+reset change, which also lies within the band. The 736 cells of fix-3 stay
 an estimate until the timing fix completes on the current RTL.
 
 Register file

@@ -86,7 +86,7 @@ until it has the margin. Sign-off reads the constraints without it.
 Not settled here: a single-corner session on the saved database reads setup
 about 13 ps worse than the tree stage's own session (-9.7 ps against +3.2 ps,
 at clock-gate enables fed from the op port) and hold 3.7 ps negative at SS.
-The route stage repairs again on the global route, and the ECO stage on
+The route stage repairs again on the global route, and the timing-fix stage on
 extracted parasitics.
 
 The next tree (cts-3, commit of the route-3 run) moved the macro lead target

@@ -96,7 +96,7 @@ estimates.
      - 0
      - 7,027
      - `First routes <route_1.rst>`_
-   * - cts-3, route-3, eco-1, signoff-1
+   * - cts-3, route-3, fix-1, signoff-1
      - 221a7de
      - GDS, full sign-off run
      - +0.04 (sign-off, SS)
@@ -106,7 +106,7 @@ estimates.
      - 0
      - 7,683 (final)
      - `First full sign-off run <signoff_1.rst>`_
-   * - eco-2, signoff-2
+   * - fix-2, signoff-2
      - 9541282
      - GDS, full sign-off run
      - -29.0 (sign-off, SS)
@@ -126,12 +126,12 @@ estimates.
      - not routed
      - 6,966
      - `Reset change, new layout through routing <route_5.rst>`_
-   * - route-5, eco-3
+   * - route-5, fix-3
      - 415b197
-     - detailed route; ECO stopped in detailed routing (DRT-1231)
-     - -17.0 (extracted, before the ECO); +5.5 after the ECO's setup session
+     - detailed route; timing fix stopped in detailed routing (DRT-1231)
+     - -17.0 (extracted, before the timing fix); +5.5 after the timing fix's setup session
      - -162.3
-     - -10.0 (before the ECO)
+     - -10.0 (before the timing fix)
      - 0
      - 0
      - 6,966

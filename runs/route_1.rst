@@ -38,7 +38,7 @@ Two faults in the flow
 
 The stage's clock report failed at FF and the recipe then deleted
 ``route.odb``, so route-1's database was lost after 86 minutes. The stage
-reports no longer stop the flow, since the ECO stage repairs what they show,
+reports no longer stop the flow, since the timing-fix stage repairs what they show,
 and extraction has a target of its own. route-2's database was kept.
 
 The report's first figures were wrong::

@@ -4,9 +4,9 @@ Reset change, new layout through routing
 The RTL changed after freeze for design review finding R12 (commit
 4cf1065). Both reset pins are now synchronized on assertion as well as
 release, and the core reset reaches the bus as an ``axi_clk`` register. The
-flow ran again from synthesis on that RTL, with the shift-hold ECO changed
+flow ran again from synthesis on that RTL, with the shift-hold phase of the timing fix changed
 as signoff-2 asked (b2acece). The layout reached detailed routing with no
-router marker (route-5). The ECO on it (eco-3) stopped three times in
+router marker (route-5). The timing fix on it (fix-3) stopped three times in
 detailed routing, so this RTL has no GDS and no sign-off run yet.
 
 Synthesis, placement and clock tree
@@ -62,17 +62,17 @@ route-5, commit 415b197
     route: wire_length_um 490232
 
 The clock report on the extracted routed database, in the functional
-constraints as sign-off reads them, before the ECO:
+constraints as sign-off reads them, before the timing fix:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - signoff-2 (before the change, final)
-     - route-5 (routed, before the ECO)
+     - route-5 (routed, before the timing fix)
    * - Setup at SS (ps)
      - -29.0
-     - -17.0 (setup ECO not yet run)
+     - -17.0 (timing fix not yet run)
    * - Wakeup-select loop at SS (ps)
      - +77.4
      - +84.9
@@ -87,9 +87,9 @@ constraints as sign-off reads them, before the ECO:
      - 803
    * - Hold at FF (ps)
      - +1.4 (final)
-     - -10.0 (hold ECO not yet run)
+     - -10.0 (timing fix not yet run)
 
-eco-3, stopped in detailed routing
+fix-3, stopped in detailed routing
 ----------------------------------
 
 The setup and shift-hold sessions ran as intended::

@@ -2,7 +2,7 @@ First full sign-off run
 =======================
 
 Commits 221a7de (flow) and the configuration of the landing that records
-this run. The layout is route-3 with its ECO (eco-1): the tree of cts-3,
+this run. The layout is route-3 with its timing fix (fix-1): the tree of cts-3,
 with a macro lead target of 140 ps, routed with no overflow and no markers,
 then repaired on its extracted parasitics by sizing at SS (13 cells) and
 hold cells at FF (306 cells), and routed again to zero markers. The run
@@ -51,17 +51,17 @@ The misses and their causes:
   are 0 in every register and bit 0 of both responses. They are now listed
   under ``[[allow]]`` with the reason, and ``--only structure`` passes
   (7 of 7).
-- slack: every gated register was untimed in the ECO's shift view, because
+- slack: every gated register was untimed in the timing fix's shift view, because
   the kit's clock gates pass the clock only ``when (ENA) + (!ENA * SE)`` and
   OpenSTA stops the clock where that condition is constant. Sign-off drops
-  the condition. The ECO now reads a run-time copy of the SEQ Liberty
-  without it and repairs hold in shift as well. On route-3 the ECO's shift
+  the condition. The timing fix now reads a run-time copy of the SEQ Liberty
+  without it and repairs hold in shift as well. On route-3 the timing fix's shift
   view then reads -18.9 ps, against sign-off's -18.7 ps.
 - clocks: one op-queue slot's leaf buffer drives its 15 clock pins at
-  76.6 ps at TT. The ECO now upsizes the drivers of register clock pins
+  76.6 ps at TT. The timing fix now upsizes the drivers of register clock pins
   slower than 58 ps at SS.
 - electrical: 16 data pins over the 320 ps slew limit by up to 5.8 ps. The
-  ECO now upsizes the drivers of pins over the limit, since
+  timing fix now upsizes the drivers of pins over the limit, since
   ``repair_design`` stops with RSZ-0074 on the routed database.
 
 The project's own checks, run beside it by ``scripts/signoff.sh``: scan

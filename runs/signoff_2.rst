@@ -1,11 +1,11 @@
 Second full sign-off run
 ========================
 
-Commit 9541282. The layout is route-3 with a new ECO (eco-2) in three
+Commit 9541282. The layout is route-3 with a new timing fix (fix-2) in three
 sessions: setup sizing and slew upsizing at SS, hold in scan shift at FF,
 hold in functional mode at FF with the reroute. All three read the
 parasitics before the constraints and a run-time copy of the sequential
-Liberty without the clock gates' ENA and SE condition. The ECO reported::
+Liberty without the clock gates' ENA and SE condition. The timing fix reported::
 
     eco_setup: slew round 1, 12 of 12 drivers upsized
     eco_setup: 25 cells resized, setup 5.3 ps at SS

@@ -19,7 +19,7 @@ equivalence with the RTL, gate simulation, routing, DRC, LVS, IR drop and
 hold in both modes at every corner, and missed setup at SS by 29.0 ps. That
 run was made on the RTL before the reset change described below. On the
 current RTL the layout has been routed with no router marker (run route-5),
-but the ECO stage stops in detailed routing on a pin-access error
+but the timing-fix stage stops in detailed routing on a pin-access error
 (DRT-1231) whose cause is not yet found, so this RTL has no GDS and no
 sign-off run. The open items stand in `signoff/pending`, and
 [runs/route_5.rst](runs/route_5.rst) records the new layout.
@@ -39,12 +39,12 @@ that it extracts from the final layout, with 5% derates and the register
 file's typical-only Liberty derated by 10%, so every figure on a path
 through the macros is an estimate. Rows marked route-5 are the project's
 clock report on the extracted routed database of the current RTL, before
-the ECO.
+the timing fix.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock at SS (0.63 V, 100 C) | 1.111 ns, setup slack >= 0 | -29.0 ps on 18 endpoints in func (pending), +746.9 ps in shift; +0.04 ps in signoff-1 | signoff-2 |
-| Core clock at SS, current RTL | 1.111 ns, setup slack >= 0 | -17.0 ps routed, +5.5 ps after the ECO's setup session (OpenROAD, not sign-off) | route-5, eco-3 |
+| Core clock at SS, current RTL | 1.111 ns, setup slack >= 0 | -17.0 ps routed, +5.5 ps after the timing fix's setup session (OpenROAD, not sign-off) | route-5, fix-3 |
 | Hold at SS, TT and FF | >= 0 in both modes | +6.1 / +5.6 / +1.4 ps in func and in shift | signoff-2 |
 | Wakeup-select loop at SS | >= +50 ps | +77.4 ps; +84.9 ps on the current RTL | signoff-2 and route-5, clock report |
 | Macro clock lead (R8) | 45 ps at FF to 200 ps at SS | 62.5 to 90.2 ps at FF, 118.0 to 145.4 ps at SS; 56.3 to 80.7 and 97.3 to 120.0 ps on the current RTL; no delay cell on a macro input | signoff-2 and route-5, clock report |
@@ -88,7 +88,7 @@ the core's M8 straps cross its M7 straps. The runs and their records are in
 | `model/` | the Python reference model and the case generator |
 | `tests/cases/` | case files written by `model/gen_cases.py` |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | synthesis settings and the floorplan, grid, scan, placement, clock tree, route, ECO and final stages |
+| `flow/` | synthesis settings and the floorplan, grid, scan, placement, clock tree, route, post-route timing fix and final stages |
 | `scripts/` | the project's own checks (floorplan and scan, scan shift, four-state reset, clock and loop report, cell count, early IR), `make signoff` and the CI script |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, review table, verification |
