@@ -734,8 +734,9 @@ The channel width follows from its pins. A channel serves 2 x 208 signal pins,
 of which 288 are routed and 128 are write-mask ties. Its vertical layers M3,
 M5 and M7 give 28, 21 and 16 tracks per um. After about 10% for the M5 and M7
 straps a 10 um channel has about 580 tracks, so 10 um leaves about a quarter
-spare for the pin escapes. The channels hold no standard cells, so that
-their tracks stay free for the escapes.
+spare for the pin escapes. The plan kept the channels free of standard
+cells for the escapes. The placer puts the write-mask ties and some logic
+there (see `Placement as built`_), and the channels route clean.
 
 .. list-table::
    :header-rows: 1
@@ -747,19 +748,21 @@ their tracks stay free for the escapes.
      - 8.36 + 10 + 8.36 = 26.7 um
    * - Bank (two pairs, backs abutted)
      - 53.4 um
-   * - Row (two banks)
-     - 106.9 um
-   * - Row start from the west edge
-     - 30 um
-   * - Gap from the north row to the keep-out
-     - 193 - 39 - 30 - 106.9 = 17 um
+   * - Banks 0 and 2
+     - From the west core edge to x = 55.6 um
+   * - North and south pins
+     - Between the banks, x = 57.6 to 99.3 um
+   * - Banks 1 and 3
+     - x = 101.3 to 154.7 um, 4 um west of the keep-out
    * - Logic band between the rows
      - 129 - 2 x 28 = 73 um tall
 
 Placement regions
 ~~~~~~~~~~~~~~~~~
 
-The 30 um strip along the west edge holds the op queues and integer operand
+This is the planned arrangement. The placer is not fenced, and where the
+placement departs from it is shown in `Placement as built`_. The 30 um strip
+along the west edge holds the op queues and integer operand
 slots beside the op pins, with the divider in its south half near the
 ``idiv_`` pins. The band between the rows holds, west to east, the scoreboard
 and select cluster with the writeback tags, the writeback queues (threads 0
