@@ -1038,9 +1038,12 @@ condition, as sign-off times the gates.
 
 An incremental detailed route on the routed block can stop with DRT-1231
 at a pin that lost its access point, on a net that the fix did not touch.
-The routing phase then writes that net to ``fix_access_nets.txt`` and
-stops, and make runs the phase again from the same database with that net's
-wires removed and routed afresh, up to five times.
+Routing that net afresh only moved the stop to another such pin (fix-3).
+The routing phase therefore notes the pin in ``fix_access_nets.txt`` and
+stops, and make runs the phase again from the same database with the wires
+of every signal net removed. The router then routes the whole block on the
+guides of the global route, which the database keeps, and the clock nets
+keep their wires.
 
 Readiness for the ECOs
 ----------------------

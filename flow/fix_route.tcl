@@ -76,19 +76,21 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# Add the nets whose pins lost access in an earlier attempt
+# Route every signal net afresh after a pin lost access
+# An incremental route stopped on DRT-1231 at a pin of a net that the fix did not touch, and removing
+# that net's wires alone let the next route stop at another such pin, 40 minutes later each time
+# (fix-3). After such a stop, the wires of every signal net are removed and the router runs on the
+# global route's guides, which the database keeps. Clock nets keep their wires.
 set access_file $flow_dir/fix_access_nets.txt
-if {[file exists $access_file]} {
-    set file [open $access_file]
-    foreach name [split [string trim [read $file]] \n] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "fix: net $name of $access_file is not in the database"
-        }
-        dict set nets $name $net
+set reroute_all [file exists $access_file]
+if {$reroute_all} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
     }
-    close $file
-    puts "fix: [dict size $nets] nets with those of [file tail $access_file]"
+    puts "fix: wires of $destroyed signal nets removed for a full detailed route"
 }
 
 # The global router only routes nets that change while it is open, and the earlier phases changed
@@ -113,7 +115,15 @@ set tech [[ord::get_db] getTech]
 set cell_size 570
 set guided 0
 set unguided {}
-dict for {name net} $nets {
+set guide_nets $nets
+if {$reroute_all} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL"} {
+            dict set guide_nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $guide_nets {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [llength [$net getGuides]] > 0} continue
     set xs {}
     set ys {}
@@ -158,26 +168,18 @@ if {[dict size $nets] > 0} {
     } message]
     set router_log [utl::teeStringEnd]
 
-    # List the net of a pin without access point for the next attempt
+    # Note a pin without access point for the next attempt
     if {$failed} {
-        if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} "$router_log $message" -> inst_name pin_name]} {
+        if {![regexp {Pin (\S+) does not have access point} "$router_log $message" -> pin_name]} {
             error "fix: detailed routing stopped: $message"
         }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
-            error "fix: pin $inst_name/$pin_name of DRT-1231 is not on a net of the database"
-        }
-        set net_name [[[$inst findITerm $pin_name] getNet] getName]
-        if {[dict exists $nets $net_name]} {
-            error "fix: net $net_name lost access at $inst_name/$pin_name although it was routed afresh"
+        if {$reroute_all} {
+            error "fix: $pin_name has no access point in a full detailed route"
         }
         set file [open $access_file a]
-        puts $file $net_name
+        puts $file $pin_name
         close $file
-        puts "fix: $inst_name/$pin_name has no access point, net $net_name is routed afresh in the next attempt"
+        puts "fix: $pin_name has no access point, every signal net is routed afresh in the next attempt"
         exit 3
     }
     set markers [lindex [regexp -all -inline {Number of violations = (\d+)} $router_log] end]

@@ -123,17 +123,17 @@ $(FLOW_DIR)/route.spef: $(FLOW_DIR)/route.odb flow/setup.tcl flow/extract.tcl
 
 # Fix the last setup and shift-hold misses on the routed database
 # An incremental detailed route can stop on a pin that lost its access point (DRT-1231) on a net that
-# the fix did not touch. The routing phase then lists that net in fix_access_nets.txt and exits with
-# status 3, and is run again from the same database with that net routed afresh as well.
+# the fix did not touch. The routing phase then notes the pin in fix_access_nets.txt and exits with
+# status 3, and is run again from the same database with every signal net routed afresh.
 $(FLOW_DIR)/fix.odb: $(FLOW_DIR)/fix.hash
 	rm -f $(FLOW_DIR)/fix_access_nets.txt
 	$(FLOW_RUN) -log $(FLOW_DIR)/fix_setup.log flow/fix_setup.tcl
 	$(FLOW_RUN) -log $(FLOW_DIR)/fix_shift.log flow/fix_shift.tcl
-	@for attempt in 1 2 3 4 5; do \
+	@for attempt in 1 2; do \
 	    echo "flow: routing the timing fix, attempt $$attempt"; \
 	    $(FLOW_RUN) -log $(FLOW_DIR)/fix_route_$$attempt.log flow/fix_route.tcl; status=$$?; \
 	    [ $$status -eq 3 ] || exit $$status; \
-	done; echo "flow: the timing fix did not route in five attempts"; exit 1
+	done; echo "flow: the timing fix did not route in two attempts"; exit 1
 	$(call FLOW_CLOCK_REPORT,fix) $(call FLOW_REPORT_ONLY,fix)
 
 # Write the final database, netlist and views, then stream the GDS with the platform's KLayout set-up
