@@ -205,6 +205,8 @@ module jelep_fpu_tb;
   longint last_store_edge = 0;
   longint last_divide_edge = 0;
   int last_divide_thread = 0;
+  logic [7:0] load_ready_seen = '0;
+  longint load_ready_rise [THREADS];
 
   // Load returns of the wakeup run, placed after thread-0 FMA acceptances
   bit wakeup_on = 1'b0;
@@ -564,9 +566,13 @@ module jelep_fpu_tb;
   function automatic void sample_load_port();
     int t = int'(load_thread);
 
-    for (int thread = 0; thread < THREADS; thread++)
+    for (int thread = 0; thread < THREADS; thread++) begin
       if (load_ready[thread] && loads_outstanding[thread] == 0)
         fail($sformatf("load_ready[%0d] is high, but thread %0d has no issued load without data", thread, thread));
+      if (load_ready[thread] && !load_ready_seen[thread])
+        load_ready_rise[thread] = edge_count;
+    end
+    load_ready_seen = load_ready;
     load_taken_now = load_valid && load_ready[t];
     if (!load_taken_now)
       return;
@@ -2487,6 +2493,214 @@ module jelep_fpu_tb;
       fail($sformatf("wakeup: dependent FMAs of thread 0 issued %0d cycles apart against load returns of thread 1, required at most 11", worst));
   endtask
 
+  // Write one register of a thread last in its bank, through a load and a store of it
+  task automatic write_bank_last(int t);
+    push_load(t, 22, {32'h5EED_0000 + 32'(t), 32'(edge_count)});
+    push_store(t, 22);
+    stream_driver_on = 1'b1;
+    load_driver_on = 1'b1;
+    wait_streams_done("bank order setup", 500);
+  endtask
+
+  // Meet an FMA result of one thread of a bank with a load return of the other, offset edges after the FMA is
+  // taken. An FLOAD behind each result, to the same register, issues at that result's grant and raises load_ready,
+  // so the two latencies show which result was written first.
+  task automatic bank_meeting(int fma_thread, int loading_thread, longint offset,
+                              output longint fma_latency, output longint load_latency);
+    stream_op_t fma = make_op(fma_thread, OP_FMADD, 20, 1, 2, 3);
+    stream_op_t fma_observer = make_op(fma_thread, OP_FLOAD, 20, 0, 0, 0);
+    stream_op_t first_load = make_op(loading_thread, OP_FLOAD, 21, 0, 0, 0);
+    stream_op_t load_observer = make_op(loading_thread, OP_FLOAD, 21, 0, 0, 0);
+    longint fma_edge;
+    longint return_edge;
+    bit observer_taken = 1'b0;
+    int waited = 0;
+
+    if (offset < 1)
+      fail("bench error: a bank meeting needs the load return after the FMA");
+    fma_observer.data = {32'hB0B0_0000 + 32'(fma_thread), 32'(offset)};
+    first_load.data = {32'hB1B1_0000 + 32'(loading_thread), 32'(offset)};
+    load_observer.data = {32'hB2B2_0000 + 32'(loading_thread), 32'(offset)};
+    stream_driver_on = 1'b0;
+    load_driver_on = 1'b0;
+    load_valid = 1'b0;
+
+    // Park the load thread's first load without data, with its observer waiting behind it
+    offer_direct(first_load, "bank order: first load");
+    offer_direct(load_observer, "bank order: load observer");
+    while (!load_ready[loading_thread]) begin
+      next_drive();
+      if (++waited > 100)
+        fail($sformatf("bank order: the load of thread %0d did not issue", loading_thread));
+    end
+    wait_edges(4);
+
+    // Take the FMA at a known edge, then its observer
+    drive_op(fma, 1'b0);
+    waited = 0;
+    do begin
+      next_drive();
+      if (++waited > 100)
+        fail($sformatf("bank order: the FMA of thread %0d was not taken", fma_thread));
+    end while (!op_taken_now);
+    fma_edge = edge_count;
+    return_edge = fma_edge + offset;
+    drive_op(fma_observer, 1'b0);
+
+    // Return the load at its placed edge
+    while (!(observer_taken && edge_count >= return_edge)) begin
+      if (edge_count == return_edge - 1) begin
+        load_valid = 1'b1;
+        load_thread = 3'(loading_thread);
+        load_data = first_load.data;
+      end
+      next_drive();
+      if (op_valid && op_taken_now) begin
+        observer_taken = 1'b1;
+        idle_op();
+      end
+      if (edge_count == return_edge) begin
+        if (!(load_valid && load_taken_now))
+          fail($sformatf("bank order: the load return of thread %0d was not taken at its placed edge", loading_thread));
+        load_valid = 1'b0;
+      end
+      if (edge_count > fma_edge + offset + 100)
+        fail($sformatf("bank order: the observer FLOAD of thread %0d was not taken", fma_thread));
+    end
+
+    // Both observers issue at their grants
+    waited = 0;
+    while (!(load_ready_rise[fma_thread] > fma_edge && load_ready_rise[loading_thread] > return_edge)) begin
+      next_drive();
+      if (++waited > 200)
+        fail($sformatf("bank order: the observer FLOADs of threads %0d and %0d did not issue", fma_thread, loading_thread));
+    end
+    fma_latency = load_ready_rise[fma_thread] - fma_edge;
+    load_latency = load_ready_rise[loading_thread] - return_edge;
+
+    // Return the observers' data and store both registers
+    streams.value[fma_thread][20] = fma_observer.data;
+    streams.known[fma_thread][20] = 1'b1;
+    streams.value[loading_thread][21] = load_observer.data;
+    streams.known[loading_thread][21] = 1'b1;
+    push_store(fma_thread, 20);
+    push_store(loading_thread, 21);
+    stream_driver_on = 1'b1;
+    load_driver_on = 1'b1;
+    wait_streams_done("bank order observers", 500);
+  endtask
+
+  // Latencies of each result alone, and the offset at which the two are written in one cycle
+  task automatic bank_alone(int fma_thread, int loading_thread, output longint fma_alone, output longint load_alone,
+                            output longint meet);
+    bank_meeting(fma_thread, loading_thread, 40, fma_alone, load_alone);
+    meet = fma_alone - load_alone;
+    if (meet < 2)
+      fail($sformatf("bank order: an FMA result of thread %0d took %0d edges to its observer and a load return of thread %0d took %0d, too few to place them",
+                     fma_thread, fma_alone, loading_thread, load_alone));
+  endtask
+
+  // Check which of two results met at a bank was written first
+  function automatic void check_bank_order(int fma_thread, int loading_thread, int first, string after,
+                                           longint fma_alone, longint load_alone, longint fma_latency, longint load_latency);
+    longint fma_expected = (first == fma_thread) ? fma_alone : fma_alone + 1;
+    longint load_expected = (first == loading_thread) ? load_alone : load_alone + 1;
+    int seen = (fma_latency > fma_alone) ? loading_thread : fma_thread;
+
+    $display("bank order: bank %0d, FMA result of thread %0d and load return of thread %0d in one cycle %s, thread %0d written first (latencies %0d and %0d, alone %0d and %0d)",
+             fma_thread / 2, fma_thread, loading_thread, after, seen, fma_latency, load_latency, fma_alone, load_alone);
+    if (fma_latency != fma_expected || load_latency != load_expected)
+      fail($sformatf("bank order: bank %0d, results of threads %0d (FMA) and %0d (load) in one cycle %s: thread %0d must be written first, seen latencies %0d and %0d, expected %0d and %0d",
+                     fma_thread / 2, fma_thread, loading_thread, after, first, fma_latency, load_latency, fma_expected, load_expected));
+  endfunction
+
+  // Round-robin order of two results for one bank in one cycle
+  task automatic test_bank_order();
+    $display("bank order: two results for one bank in one cycle");
+    for (int t = 0; t < THREADS; t++)
+      prime_registers(t);
+    stream_driver_on = 1'b1;
+    load_driver_on = 1'b1;
+    wait_streams_done("bank order setup", 2000);
+
+    for (int bank = 0; bank < THREADS / 2; bank++)
+      for (int role = 0; role < 2; role++) begin
+        int fma_thread = 2 * bank + role;
+        int loading_thread = fma_thread ^ 1;
+        longint fma_alone;
+        longint load_alone;
+        longint meet;
+        longint fma_latency;
+        longint load_latency;
+
+        bank_alone(fma_thread, loading_thread, fma_alone, load_alone, meet);
+
+        // One cycle apart, neither result waits
+        for (longint offset = meet - 1; offset <= meet + 1; offset += 2) begin
+          write_bank_last(loading_thread);
+          bank_meeting(fma_thread, loading_thread, offset, fma_latency, load_latency);
+          if (fma_latency != fma_alone || load_latency != load_alone)
+            fail($sformatf("bank order: bank %0d, results of threads %0d and %0d one cycle apart: latencies %0d and %0d, expected %0d and %0d as alone",
+                           bank, fma_thread, loading_thread, fma_latency, load_latency, fma_alone, load_alone));
+        end
+
+        // In one cycle, the thread not written at the latest write goes first
+        for (int last = 2 * bank; last <= 2 * bank + 1; last++) begin
+          write_bank_last(last);
+          bank_meeting(fma_thread, loading_thread, meet, fma_latency, load_latency);
+          check_bank_order(fma_thread, loading_thread, last ^ 1, $sformatf("after a write of thread %0d", last),
+                           fma_alone, load_alone, fma_latency, load_latency);
+        end
+      end
+  endtask
+
+  // The even thread first after a core reset, whatever the bank wrote last before it
+  task automatic test_bank_order_after_reset();
+    longint fma_alone [THREADS / 2];
+    longint load_alone [THREADS / 2];
+    longint meet [THREADS / 2];
+    longint fall;
+    longint fma_latency;
+    longint load_latency;
+
+    $display("reset_core: bank order after a core reset");
+    for (int t = 0; t < THREADS; t++)
+      prime_registers(t);
+    stream_driver_on = 1'b1;
+    load_driver_on = 1'b1;
+    wait_streams_done("bank order setup", 2000);
+
+    // The FMA is on the even thread in banks 0 and 2 and on the odd thread in banks 1 and 3
+    for (int bank = 0; bank < THREADS / 2; bank++) begin
+      int fma_thread = 2 * bank + bank % 2;
+      bank_alone(fma_thread, fma_thread ^ 1, fma_alone[bank], load_alone[bank], meet[bank]);
+      write_bank_last(2 * bank);
+    end
+
+    // Reset the core alone with every port idle
+    wait_streams_done("bank order before the reset", 500);
+    stream_driver_on = 1'b0;
+    load_driver_on = 1'b0;
+    load_valid = 1'b0;
+    idle_op();
+    wait_edges(4);
+    drop_core_reset(1'b0, fall);
+    wait_until_edge(fall + 9);
+    rst_n = 1'b1;
+    wait_ready_all("bank order after the core reset");
+
+    // The FMA reads registers that the reset left undefined, and only the observers' values are stored
+    for (int bank = 0; bank < THREADS / 2; bank++) begin
+      int fma_thread = 2 * bank + bank % 2;
+      bank_meeting(fma_thread, fma_thread ^ 1, meet[bank], fma_latency, load_latency);
+      check_bank_order(fma_thread, fma_thread ^ 1, 2 * bank, "as the first writes after a core reset",
+                       fma_alone[bank], load_alone[bank], fma_latency, load_latency);
+    end
+    for (int t = 0; t < THREADS; t++)
+      write_register(flags_address(t), 32'h1F);
+    expect_register(ADDR_ERROR_STATUS, 32'h0, "ERROR_STATUS after the bank order phase");
+  endtask
+
   // One process for each run, which keeps each compiled process small
   initial begin
     wait (run_started);
@@ -2597,6 +2811,12 @@ module jelep_fpu_tb;
   initial begin
     wait (reset_core_phase == 1);
     test_reset_core_pipeline();
+    reset_core_phase = 2;
+  end
+
+  initial begin
+    wait (reset_core_phase == 2);
+    test_bank_order_after_reset();
     run_finished = 1'b1;
   end
 
@@ -2621,6 +2841,7 @@ module jelep_fpu_tb;
     wait (run_started);
     if (test_name == "wbdepth") begin
       test_wbdepth();
+      test_bank_order();
       run_finished = 1'b1;
     end
   end
@@ -2645,6 +2866,7 @@ module jelep_fpu_tb;
       thread_idiv[t] = 0;
       fload_taken[t] = 0;
       thread_returns[t] = 0;
+      load_ready_rise[t] = 0;
     end
     streams.forget();
     void'($value$plusargs("cases=%s", case_folder));
