@@ -2607,10 +2607,10 @@ module jelep_fpu_tb;
     longint load_expected = (first == loading_thread) ? load_alone : load_alone + 1;
     int seen = (fma_latency > fma_alone) ? loading_thread : fma_thread;
 
-    $display("bank order: bank %0d, FMA result of thread %0d and load return of thread %0d in one cycle %s, thread %0d written first (latencies %0d and %0d, alone %0d and %0d)",
+    $display("bank order: bank %0d, result of thread %0d and load return of thread %0d in one cycle %s, thread %0d written first (latencies %0d and %0d, alone %0d and %0d)",
              fma_thread / 2, fma_thread, loading_thread, after, seen, fma_latency, load_latency, fma_alone, load_alone);
     if (fma_latency != fma_expected || load_latency != load_expected)
-      fail($sformatf("bank order: bank %0d, results of threads %0d (FMA) and %0d (load) in one cycle %s: thread %0d must be written first, seen latencies %0d and %0d, expected %0d and %0d",
+      fail($sformatf("bank order: bank %0d, result of thread %0d and load return of thread %0d in one cycle %s: thread %0d must be written first, seen latencies %0d and %0d, expected %0d and %0d",
                      fma_thread / 2, fma_thread, loading_thread, after, first, fma_latency, load_latency, fma_expected, load_expected));
   endfunction
 
