@@ -213,9 +213,10 @@ A second review of the plan, by the same method, found three more cases.
        entries and the arriving results. Its rule and timing are in the
        Specification, section Readiness for the ECOs. The base needs no
        change.
-     - Not built yet. The ``eco1`` bench gets a directed run of this case, and
-       the loop's 50 ps at SS in the base timing is kept for the ECO's two
-       added gates.
+     - Phase ``priority`` of the ``eco1`` bench, in run ``wbdepth``, places
+       this case in every bank, and the needed result as the second entry
+       behind a granted head. The loop's 50 ps at SS in the base timing is
+       kept for the ECO's two added gates.
    * - R14
      - Where woken threads and threads that were only passed over share one
        priority class, a lost bank grant stretches the dependent FMA
