@@ -54,7 +54,7 @@ the ECO.
 | Dependent FMA interval | <= 11 cycles | 8; 9 with a load return swept against each wakeup (R14) | bench, 3439f0f |
 | Reset (R12) | every output changes only at its clock's edges, ports close at the stated edges | passes in every bench run | bench, 3439f0f |
 | RTL coverage | >= 90% of lines and branches | passes | `signoff run --only coverage`, 3439f0f |
-| Mutants caught | 26 of 30, 14 of 20 in control | passes, 2 survivors, listed in doc/verification.rst | `signoff run --only mutants`, 3439f0f |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20, 1 survivor, listed in doc/verification.rst | `signoff run --only mutants`, 74d4435 |
 | Cells | about 50,000 | 54,498 synthesized, 60,332 placed (1.21 of the plan, pending); 53,526 synthesized on the current RTL | signoff-2, cell count; route-5 |
 | Writeback queue depth | 2 to 6, nearest 50,000 cells | 2 | trial synthesis, f47e3aa |
 | SLVT share | <= 35% of cells | 9.5% | signoff-2, floorplan check |
