@@ -54,7 +54,7 @@ the timing fix.
 | Dependent FMA interval | <= 11 cycles | 8; 9 with a load return swept against each wakeup (R14) | bench, 3439f0f |
 | Reset (R12) | every output changes only at its clock's edges, ports close at the stated edges | passes in every bench run | bench, 3439f0f |
 | RTL coverage | >= 90% of lines and branches | passes | `signoff run --only coverage`, 3439f0f |
-| Mutants caught | 26 of 30, 14 of 20 in control | passes, 2 survivors, listed in doc/verification.rst | `signoff run --only mutants`, 3439f0f |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20, 1 survivor, listed in doc/verification.rst | `signoff run --only mutants`, 74d4435 |
 | Cells | 59,500 in the layout, within 5% (corrected from the requirement's 50,000) | 53,526 synthesized, 58,809 routed (0.99 of the plan) on the current RTL; 54,498 and 60,332 in signoff-2 | route-5, cell count; signoff-2 |
 | Writeback queue depth | 2 to 6, nearest 50,000 cells | 2 | trial synthesis, f47e3aa |
 | SLVT share | <= 35% of cells | 9.5% | signoff-2, floorplan check |
