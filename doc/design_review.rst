@@ -80,7 +80,7 @@ Specification and Interface documents describe the fixed design.
      - The writeback-priority ECO puts a compare of queue heads against
        waiting sources in front of the bank arbiters, inside the single-cycle
        wakeup-select loop. That adds about 160 to 180 ps at SS to a loop near
-       zero slack, and the timing fix can neither re-pipeline nor exceed 3% of cells.
+       zero slack, and the ECO can neither re-pipeline nor exceed 3% of cells.
      - serious
      - Each bank arbiter keeps its priority in a register. The ECO changes
        only its next-state logic, computed a cycle ahead from next-state
