@@ -121,6 +121,56 @@ taken out again. The cause is open and stands in ``signoff/pending``. The
 pin access of the unchanged flop in an incremental detailed route is the
 next thing to read.
 
+fix-3, the pin-access stop read and cured
+-----------------------------------------
+
+The pin-access stage of the router found an access point for every pin
+(``#stdCellPinNoAp = 0``), so the stop comes from the detailed router's
+own pass, on a pin of a net that the fix did not touch. ``signoff help
+closing`` records this failure of incremental routes on routed ASAP7
+blocks, with two cures: route the nets of the pins that lost access afresh
+as well, or remove every signal wire and route again on the kept guides.
+
+The routing phase was changed to note the stopped pin's net and exit with
+status 3, and make ran it again with that net routed afresh (commit
+4790f13). On the route-5 database (commands run by hand from
+``flow/fix_route.tcl``, 8 threads)::
+
+    fix: u_int_slot.thread\[6\].value\[113\]$_DFF_P_/SE has no access point, net net9970 is routed afresh in the next attempt
+    status 3 Sun Dec 20 19:06:33 UTC 2026
+    [INFO DRT-0199]   Number of violations = 2387.
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [ERROR DRT-1231] Pin thread\[5\].u_op_queue.head_need\[30\]$_DFF_P_/SE does not have access point
+    status 3 Sun Dec 20 19:46:14 UTC 2026
+
+The second attempt passed the first pin and stopped 38 minutes later in the
+router's second pass, again on the SE pin of an unchanged scan flop. That
+attempt had been started with a hold margin of 8 ps instead of 5 ps, which
+added 601 hold cells (1,337 in all), so its figures are not those of the
+stage as committed. A third attempt was stopped by hand, because routing
+one more net at a time costs about 40 minutes a pin.
+
+The phase now routes every signal net afresh after the first such stop
+(commit 71ab67d): the second attempt removes the wires of all signal nets,
+keeps the clock wires and the global route's guides, and runs the detailed
+router on the whole block. The run that shows the cure is signoff-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets routed
+     - Result
+   * - 1 (hold margin 5 ps, 736 cells added)
+     - 1,531
+     - DRT-1231 at u_int_slot.thread[6].value[113]/SE after 10 min
+   * - 2 (hold margin 8 ps, 1,337 cells added, net9970 added)
+     - 2,727
+     - DRT-1231 at thread[5].u_op_queue.head_need[30]/SE after 38 min
+   * - 3 (hold margin 5 ps, two nets added)
+     - 1,533
+     - stopped by hand
+
 Cell count against the corrected plan
 -------------------------------------
 
