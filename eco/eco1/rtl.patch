@@ -56,7 +56,7 @@ index 9f8da6f..8cbf907 100644
      .wb_dest    (wb_dest),
      .entry_ok   (entry_ok),
 diff --git a/rtl/jelep_op_queue.sv b/rtl/jelep_op_queue.sv
-index 2c257eb..8450a64 100644
+index 2c257eb..b1d61cc 100644
 --- a/rtl/jelep_op_queue.sv
 +++ b/rtl/jelep_op_queue.sv
 @@ -14,7 +14,8 @@ module jelep_op_queue
@@ -69,32 +69,7 @@ index 2c257eb..8450a64 100644
  );
  
    localparam int SLOTS = 3;
-@@ -25,6 +26,7 @@ module jelep_op_queue
-   logic [1:0] slot_count;
-   logic ready_q;
-   logic head_load;
-+  logic head_valid_next;
-   logic head_clk;
-   op_t next_op;
-   logic [2:0] occupancy;
-@@ -32,6 +34,7 @@ module jelep_op_queue
- 
-   // Move the oldest slot into the head when the head is empty or issuing
-   assign head_load = slot_count != 0 && (!head_valid || pop);
-+  assign head_valid_next = head_load || (head_valid && !pop);
- 
-   always_comb begin
-     next_op = '0;
-@@ -58,7 +61,7 @@ module jelep_op_queue
-       if (head_load)
-         read_select <= {read_select[SLOTS-2:0], read_select[SLOTS-1]};
-       slot_count <= slot_count + 2'(push) - 2'(head_load);
--      head_valid <= head_load || (head_valid && !pop);
-+      head_valid <= head_valid_next;
-       ready_q <= occupancy_next < 3'd4 && slot_free_next;
-     end
-   end
-@@ -95,14 +98,15 @@ module jelep_op_queue
+@@ -95,14 +96,17 @@ module jelep_op_queue
    always_ff @(posedge head_clk) begin
      head <= next_op;
      head_class <= class_of(next_op.code);
@@ -107,9 +82,11 @@ index 2c257eb..8450a64 100644
  
    assign head_dest = register_mask(head.rd, writes_fp(head.code));
  
-+  // Give the sources of the next cycle's head to the bank arbiters
-+  // The select on head_load comes last, because the issue at the end of the wakeup-select loop drives it.
-+  assign next_source = !head_valid_next ? '0 : head_load ? source_mask(next_op) : source_mask(head);
++  // Give the bank arbiters the sources of the op that the head loads and of the head that it holds
++  // The held head's sources stay in while it issues. They cannot match the next writeback head, because
++  // they were free or woken in the issue cycle and a thread never queues two results for one register.
++  // This keeps the issue, which ends the wakeup-select loop, to a single gate before the arbiters.
++  assign next_source = (head_load ? source_mask(next_op) : '0) | (head_valid ? source_mask(head) : '0);
 +
    assert property (@(posedge clk) disable iff (rst) !push || occupancy < 3'd4);
  
