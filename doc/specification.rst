@@ -808,6 +808,60 @@ slack at SS is kept for them.
 Local placement density near the bank arbiters and near the register bus is
 held low enough to take about 100 added cells each.
 
+Writeback priority as built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision is an RTL patch, which make applies to a copy of ``rtl/``, and
+the script ``eco/eco1/eco.tcl`` on the routed base database. The patch adds
+these signals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Signal
+     - Module
+     - Meaning
+   * - ``next_source``
+     - ``jelep_op_queue``
+     - Source mask of the op that the head loads (while ``head_load``), ORed
+       with that of the held head (while ``head_valid``)
+   * - ``next_valid``, ``next_mask``
+     - ``jelep_wb_queue``
+     - Next state of ``head_valid`` and ``head_mask``
+   * - ``needed``
+     - ``jelep_writeback``
+     - ``next_valid`` and a common bit of ``next_mask`` and ``next_source``
+   * - ``needed[1:0]``
+     - ``jelep_bank_arbiter``
+     - ``odd_first`` takes ``needed[1]`` when exactly one bit is set, and
+       follows the round-robin rule otherwise
+
+Three points differ from the outline above.
+
+Only sources count, as the Interface states. ``head_need`` also holds the
+destination for the write-after-write check, so the script compares the
+writeback head with the source fields of the op-queue head register: its D
+pins for the op that the head loads and its QN pins for the held head.
+
+The held head enters with its registered valid bit, and only the loaded op
+waits for the head-gate enable. A head that issues cannot read the next
+writeback head, because its sources were free or woken in the issue cycle
+and a thread never queues two results for one register. The issue then
+meets a buffer, one gate and the majority gate in front of ``odd_first``.
+
+The next-state masks of the writeback heads settle 89 to 109 ps before their
+own registers at SS on route-5, which leaves no time for a compare behind
+them. The script therefore forms each queue's next head destination again
+from registers: the FMA and divider output registers, the registered load
+return, the queue's selects and stored destinations, and the bank's grant.
+This takes most of the added cells, so they spread over the op queues and
+the writeback queues instead of sitting at the arbiters. Each head-gate
+enable reaches its clock gate over a long wire from a ``NAND2x1``. The
+script upsizes that driver to ``NAND2x2`` and taps the enable with a buffer
+placed at the driver, so the clock gate gains slack. The figures of the
+first run on the routed database are in the run record eco1-1.
+
 Verification
 ------------
 

@@ -56,6 +56,8 @@ proc gate_slack {} {
 }
 set gate_before [gate_slack]
 puts [format "eco1: head-gate enable slack before the change %.1f ps" $gate_before]
+set wns_before [sta::worst_slack -max]
+set tns_before [sta::total_negative_slack -max]
 
 # Record every standard cell's master and place
 set before {}
@@ -465,7 +467,7 @@ puts [format "eco1: %d cells added, %d moved, %d resized, %.2f%% of %d base cell
 # Time the loop and the new paths with routed parasitics on unchanged nets
 # Every net is estimated from the placement first, then the routed parasitics are read again for
 # each net that the change left alone. Names are compared without escapes, which the SPEF puts on
-# dots as well.
+# dots as well. A net that the parasitics lack keeps its estimate.
 set changed {}
 foreach inst [concat $added_insts [dict keys $upsized]] {
     foreach iterm [$inst getITerms] {
@@ -481,14 +483,14 @@ set source [open $eco_spef]
 set kept [open $kept_spef w]
 set names {}
 set keep 1
-set dropped 0
+set extracted {}
 while {[gets $source line] >= 0} {
     if {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} {
         dict set names $index $name
     } elseif {[regexp {^\*D_NET (\S+)} $line -> index]} {
         set name [string map {\\ ""} [expr {[dict exists $names $index] ? [dict get $names $index] : $index}]]
         set keep [expr {![dict exists $changed $name]}]
-        incr dropped [expr {!$keep}]
+        dict set extracted $name 1
     }
     if {$keep} {
         puts $kept $line
@@ -500,12 +502,20 @@ while {[gets $source line] >= 0} {
 close $source
 close $kept
 set existing [expr {[dict size $changed] - [llength $added_nets]}]
-if {$dropped != $existing} {
-    error "eco1: dropped $dropped nets from the parasitics, but $existing existing nets changed"
+set dropped [llength [lmap name [dict keys $changed] {
+    if {![dict exists $extracted $name]} continue
+    set name
+}]]
+if {$existing > 0 && $dropped == 0} {
+    error "eco1: none of the $existing changed nets of the base is in the parasitics, so the names do not match"
 }
+set estimated [llength [lmap net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $extracted [string map {\\ ""} [$net getName]]]} continue
+    set net
+}]]
 read_spef $kept_spef
 file delete $kept_spef
-puts "eco1: [dict size $changed] changed nets timed on placement estimates"
+puts "eco1: [dict size $changed] changed nets and [expr {$estimated - [llength $added_nets]}] others that the parasitics lack are timed on placement estimates"
 
 # List the nets that routing must redo
 set nets_file [open $::env(FLOW_DIR)/eco1_nets.txt w]
@@ -537,7 +547,19 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 write_verilog -remove_cells $physical $::env(FLOW_DIR)/eco1.v
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE"} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+}
+set micron [$block getDbUnitsPerMicron]
 flow_save eco1 [list \
+    [format "setup_wns_before_ps %.1f" $wns_before] \
+    [format "setup_tns_before_ps %.1f" $tns_before] \
+    [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]] \
+    [format "standard_cell_area_um2 %.0f" [expr {$cell_area / $micron / $micron}]] \
     "cells_added $added" \
     "cells_moved $moved" \
     "cells_resized $resized" \
