@@ -161,7 +161,8 @@ proc upsize_driver {net} {
 
 # Take a register's output
 # Every register here is a scan flop with QN alone, so the net carries the inverse of the register.
-# An inverter for the true value sits beside the register, which keeps wire off the register's net.
+# An inverter for the true value, or a buffer for a widely used inverse, sits beside the register,
+# which keeps wire off the register's net.
 proc inverse_output {name} {
     set flop [register $name]
     if {[$flop findITerm QN] eq "NULL"} {
@@ -175,6 +176,12 @@ proc true_output {name} {
     dict set ::anchors [lindex $::added_insts end] $inverse
     return $output
 }
+proc inverse_copy {name} {
+    set inverse [inverse_output $name]
+    set output [add_cell [string map {. _ [ _ ] ""} $name]_inverse BUFx2_ASAP7_75t_L [list A $inverse]]
+    dict set ::anchors [lindex $::added_insts end] $inverse
+    return $output
+}
 
 # Take the results that arrive in this cycle
 # The writeback queues' write enables and next-state masks settle too late for a compare behind them,
@@ -182,15 +189,15 @@ proc true_output {name} {
 # return, and each queue's selects and stored destinations.
 set fma_valid [true_output u_fma.out_valid]
 set div_valid [true_output u_div.out_valid]
-set div_fp [inverse_output u_div.out_int]
+set div_fp [inverse_copy u_div.out_int]
 set load_valid [true_output u_load_list.load_write]
 foreach bit {5 6 7} {
-    set thread_bit(fma,$bit,0) [inverse_output "u_fma.out_tag\[$bit\]"]
+    set thread_bit(fma,$bit,0) [inverse_copy "u_fma.out_tag\[$bit\]"]
     set thread_bit(fma,$bit,1) [true_output "u_fma.out_tag\[$bit\]"]
-    set thread_bit(div,$bit,0) [inverse_output "u_div.out_tag\[$bit\]"]
+    set thread_bit(div,$bit,0) [inverse_copy "u_div.out_tag\[$bit\]"]
     set thread_bit(div,$bit,1) [true_output "u_div.out_tag\[$bit\]"]
     set load_bit "u_load_list.load_write_thread\[[expr {$bit - 5}]\]"
-    set thread_bit(load,$bit,0) [inverse_output $load_bit]
+    set thread_bit(load,$bit,0) [inverse_copy $load_bit]
     set thread_bit(load,$bit,1) [true_output $load_bit]
 }
 for {set bit 0} {$bit < 5} {incr bit} {
