@@ -860,7 +860,8 @@ the writeback queues instead of sitting at the arbiters. Each head-gate
 enable reaches its clock gate over a long wire from a ``NAND2x1``. The
 script upsizes that driver to ``NAND2x2`` and taps the enable with a buffer
 placed at the driver, so the clock gate gains slack. The figures of the
-first run on the routed database are in the run record eco1-1.
+first run on the routed database are in the run record "Writeback priority
+ECO on the routed base".
 
 Verification
 ------------

@@ -136,6 +136,16 @@ estimates.
      - 0
      - 6,966
      - `Reset change, new layout through routing <route_5.rst>`_
+   * - eco1-1
+     - fa01fe7
+     - eco1 cells placed on route-5, not routed
+     - -17.0 (routed parasitics, changed nets estimated)
+     - -162.3
+     - +37.9 into the priority registers (new nets without wire)
+     - n/a
+     - not routed
+     - 7,642 (routed, with the ECO)
+     - `Writeback priority ECO on the routed base <eco1_1.rst>`_
 
 Cell area is the standard-cell area after scan replacement, which sets the
 outline. Trial synthesis gives the range over the five depths before scan.
