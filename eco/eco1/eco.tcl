@@ -275,6 +275,7 @@ proc add_needed {thread grant polarity} {
     }
 
     # Form the next head's destination
+    # Each entry register is 74 bits of data, destination and flags, with the destination at bits 9:5.
     set destination {}
     for {set bit 0} {$bit < 5} {incr bit} {
         set arriving [add_cell ${name}_arriving$bit AO222x2_ASAP7_75t_L \
