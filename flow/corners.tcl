@@ -25,6 +25,13 @@ proc flow_read_constraints_on_tree {} {
     flow_read_constraints
     set_propagated_clock [all_clocks]
     flow_tighten_loop
+
+    # Leave hold into the register bus to the single-corner sessions
+    # With SS and FF loaded, OpenSTA gives axi_clk the slow corner's latency up to its gate at FF as
+    # well. On the cts stage of signoff-3 that read the capture clock at u_regs.s_axi_rdata[0] 105 ps
+    # late at FF (356 against 251 ps), so hold repair put three HB4 cells on a path whose setup at SS
+    # then failed. The timing fix repairs this hold with one corner loaded, as sign-off times it.
+    set_false_path -hold -to [get_clocks axi_clk]
 }
 
 # Tighten the wakeup-select loop in the flow's view
