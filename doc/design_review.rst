@@ -238,3 +238,73 @@ beside the 39 um keep-out), the pin count of each edge, the port budgets
 (the load return is the tightest), the five-stage FMA, the eight-thread FMA
 throughput at any depth from 2, and the absence of a read and a write of one
 macro address on one edge.
+
+Weaknesses found during closure
+-------------------------------
+
+These faults were found while the base revision was closed, after the
+reviews. Each is listed with the run that showed it and what became of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - ID
+     - Weakness
+     - Fix or reason for none
+     - Run
+   * - W1
+     - An incremental detailed route on the routed block stops with
+       DRT-1231 at the SE pin of an unchanged scan flop. Routing that net
+       afresh moved the stop to another SE pin 38 minutes later.
+     - After the first stop, the timing fix routes every signal net afresh
+       on the kept guides. This costs a full detailed route.
+     - fix-3, signoff-3
+   * - W2
+     - With SS and FF loaded in one session, ``axi_clk`` takes the slow
+       corner's latency up to its gate at FF as well (356 ps against 251 ps
+       at ``u_regs.s_axi_rdata[0]``). Hold repair then puts delay cells on
+       paths into the register bus whose setup at SS is tight.
+     - The two-corner sessions leave hold into ``axi_clk`` registers to the
+       timing fix, which loads one corner a session as sign-off does.
+     - signoff-3, first attempt
+   * - W3
+     - The tree stage's shift session, with both corners loaded, repaired
+       hold on input-port paths in shift and put two HB4 cells on
+       ``load_thread`` into ``u_load_list.load_dest``, which then missed
+       setup at SS by 29.9 ps in sign-off's view of the tree.
+     - Listed in the record of signoff-3 with the result of the later
+       repair.
+     - signoff-3
+   * - W4
+     - Clock arrivals of the wakeup-select loop's registers differ by up to
+       about 100 ps at SS (op-queue heads late, scoreboard early), which
+       costs the loop that much of its slack.
+     - None. The loop keeps more than the 50 ps that it needs (clock
+       report of signoff-3).
+     - signoff-3
+   * - W5
+     - The placement does not follow the planned data flow: the operand
+       stage sits at the west edge, the FMA across the middle of the band
+       and the divider south-center, and the area east of the macro rows is
+       filled to 0.09.
+     - None. The placer is not fenced, and timing and routing close. See the
+       Specification, section Placement as built.
+     - route-5
+   * - W6
+     - Every tied write-mask pin of the macros has a tie cell of its own,
+       1,024 in all.
+     - None in this revision. The cells are counted in the corrected size
+       plan.
+     - route-5, cell count
+   * - W7
+     - The writeback head masks' next state settles 89 to 109 ps before its
+       own registers, too late for the writeback-priority ECO to compare
+       behind it.
+     - The ``eco1`` script rebuilds each queue's next head from the
+       registers that feed it (845 cells, 1.47% of the standard cells).
+     - eco1-1
+   * - W8
+     - One divider mutant (line 572) survives the bench.
+     - Listed in the Verification document.
+     - ``signoff run --only mutants``
