@@ -239,6 +239,14 @@ beside the 39 um keep-out), the pin count of each edge, the port budgets
 throughput at any depth from 2, and the absence of a read and a write of one
 macro address on one edge.
 
+Run signoff-3 (commit ad128b7, ``make signoff`` from a clean checkout)
+covers R1 to R14 as the last column states: its bench runs on the RTL and
+on the netlists (R1 to R4, R7, R9, R10, R12, R14), its trial synthesis
+record (R11), and its layout checks and clock report (R5, R6, R8), with the
+wakeup-select loop at +100.4 ps at SS, the macro clock lead 62.1 to 86.9 ps
+at FF and the IR drop at 1.54%. R13 is covered by the ``eco1`` bench, which
+runs on the ``eco1`` revision's patched RTL and not in signoff-3.
+
 Weaknesses found during closure
 -------------------------------
 
@@ -273,8 +281,9 @@ reviews. Each is listed with the run that showed it and what became of it.
        hold on input-port paths in shift and put two HB4 cells on
        ``load_thread`` into ``u_load_list.load_dest``, which then missed
        setup at SS by 29.9 ps in sign-off's view of the tree.
-     - Listed in the record of signoff-3 with the result of the later
-       repair.
+     - None yet. The global route's repair took the path back, and the
+       final database meets setup at SS. A delay cell on scan inputs alone,
+       without the general repair, would remove the hazard.
      - signoff-3
    * - W4
      - Clock arrivals of the wakeup-select loop's registers differ by up to

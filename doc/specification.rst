@@ -793,6 +793,9 @@ between the banks from 57.6 to 99.3 um. The west pins run from y = 32.2 to
 
    Routed cells of route-5 by unit
 
+The final layout of signoff-3 (``runs/signoff_3_units.png``) comes from the
+same global placement, and its unit centroids are the same to 0.1 um.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 14 24 40
@@ -1009,8 +1012,9 @@ flops in nearest-neighbour order and then the nearest branch, so chain
 neighbours share a leaf where they can, and the 16 chains stay equal. The
 tree stage then reads the shift constraints with both corners loaded and
 gives each scan input that misses a 10 ps hold margin at FF its own delay
-cell, so that setup at SS guards every change and no functional net is
-loaded.
+cell, so that no functional net is loaded. It then repairs the other hold
+misses in shift to 4 ps, with setup at SS guarded in shift only, which can
+put hold cells on functional paths (design review, W3).
 
 .. list-table::
    :header-rows: 1

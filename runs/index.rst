@@ -166,6 +166,26 @@ estimates.
      - not routed
      - 7,642 (routed, with the ECO)
      - `Writeback priority ECO on the routed base <eco1_1.rst>`_
+   * - signoff-3, first and second start
+     - 6afa909, ce374f8
+     - stopped by hand after synthesis, and after the tree
+     - -33.1 (tree, sign-off's view, second start)
+     - -248.0
+     - +3.7
+     - n/a
+     - n/a
+     - n/a
+     - `Third full sign-off run <signoff_3.rst>`_
+   * - signoff-3
+     - ad128b7
+     - ``make signoff`` from a clean checkout: GDS, views, sign-off
+     - +0.07 (sign-off)
+     - 0.0
+     - +5.2
+     - 0
+     - 0
+     - 7,652.8 (final)
+     - `Third full sign-off run <signoff_3.rst>`_
 
 Cell area is the standard-cell area after scan replacement, which sets the
 outline. Trial synthesis gives the range over the five depths before scan.

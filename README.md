@@ -11,19 +11,20 @@ implemented flat in ASAP7 at 900 MHz, with the RTL in SystemVerilog,
 synthesis through OpenROAD-flow-scripts and the project's own Tcl stages
 after it.
 
-![Routed cells of run route-5, on the current RTL (wires not drawn)](runs/route_5.png)
+![Final layout of run signoff-3](runs/signoff_3.png)
 
-The design is not signed off. The last full `signoff` run on a routed,
-full-size GDS (run signoff-2, commit 9541282) passed 25 checks, among them
-equivalence with the RTL, gate simulation, routing, DRC, LVS, IR drop and
-hold in both modes at every corner, and missed setup at SS by 29.0 ps. That
-run was made on the RTL before the reset change described below. On the
-current RTL the layout has been routed with no router marker (run route-5),
-but the timing-fix stage stops in detailed routing on a pin-access error
-(DRT-1231) whose cause is not yet found, so this RTL has no GDS and no
-sign-off run. The open items stand in `signoff/pending`, and
-[runs/route_5.rst](runs/route_5.rst) records the new layout.
-`make signoff` has not yet run from a clean checkout in one go.
+The base revision is signed off at commit ad128b7: `make signoff` ran
+once from a clean checkout with an empty `build/`, in one go, to GDS and
+hand-off views in 3 h 53 min on 8 threads (run signoff-3), and every
+project check passed. Its `signoff run` gave SIGNOFF FAIL on one item
+only, a row of `signoff/pending` under which nothing failed any more. With
+that row removed (commit cb77473) `signoff run` on the same build gave
+SIGNOFF PASS for `jelep_fpu-base`, with 28 checks passed, the lock among
+them, and none failed. Setup at SS passes with only 0.07 ps to spare in sign-off,
+where OpenROAD's view of the same database read 11.7 ps, so the margin is
+not yet what the closure aimed for. The two functional ECO revisions
+(eco1, eco2) are not built through routing yet, so the design as a whole,
+three revisions, is not signed off.
 
 The RTL is frozen, with the outline below fixed in `flow/floorplan.tcl`.
 After freeze an RTL change needs a reason from a report, a review finding or
@@ -33,38 +34,39 @@ review R12, commit 4cf1065), and the whole flow ran again on it.
 
 ## Targets and results
 
-Measured on run signoff-2 (commit 9541282, RTL before the reset change)
-unless the row says otherwise. Timing there is `signoff`'s, on parasitics
-that it extracts from the final layout, with 5% derates and the register
-file's typical-only Liberty derated by 10%, so every figure on a path
-through the macros is an estimate. Rows marked route-5 are the project's
-clock report on the extracted routed database of the current RTL, before
-the timing fix.
+Measured on run signoff-3 (commit ad128b7) unless the row says otherwise.
+Timing is `signoff`'s, on parasitics that it extracts from the final
+layout, with 5% derates and the register file's typical-only Liberty
+derated by 10%, so every figure on a path through the macros is an
+estimate. Clock figures come from the project's clock report on the final
+database, as `make signoff` runs it.
 
 | Target | Required | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C) | 1.111 ns, setup slack >= 0 | -29.0 ps on 18 endpoints in func (pending), +746.9 ps in shift; +0.04 ps in signoff-1 | signoff-2 |
-| Core clock at SS, current RTL | 1.111 ns, setup slack >= 0 | -17.0 ps routed, +5.5 ps after the timing fix's setup session (OpenROAD, not sign-off) | route-5, fix-3 |
-| Hold at SS, TT and FF | >= 0 in both modes | +6.1 / +5.6 / +1.4 ps in func and in shift | signoff-2 |
-| Wakeup-select loop at SS | >= +50 ps | +77.4 ps; +84.9 ps on the current RTL | signoff-2 and route-5, clock report |
-| Macro clock lead (R8) | 45 ps at FF to 200 ps at SS | 62.5 to 90.2 ps at FF, 118.0 to 145.4 ps at SS; 56.3 to 80.7 and 97.3 to 120.0 ps on the current RTL; no delay cell on a macro input | signoff-2 and route-5, clock report |
-| Register clock skew, insertion | | 71.6 ps, 309.1 ps mean at SS; 45.3 ps, 184.9 ps at FF | signoff-2, clock report |
-| Clock slew at TT | <= 60 ps | 41.5 ps | signoff-2 |
-| Independent FMAs, eight threads | >= 875 per 1000 cycles | 970 | bench, 3439f0f |
-| Dependent FMA interval | <= 11 cycles | 8; 9 with a load return swept against each wakeup (R14) | bench, 3439f0f |
-| Reset (R12) | every output changes only at its clock's edges, ports close at the stated edges | passes in every bench run | bench, 3439f0f |
-| RTL coverage | >= 90% of lines and branches | passes | `signoff run --only coverage`, 3439f0f |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20, 1 survivor, listed in doc/verification.rst | `signoff run --only mutants`, 74d4435 |
-| Cells | 59,500 in the layout, within 5% (corrected from the requirement's 50,000) | 53,526 synthesized, 58,809 routed (0.99 of the plan) on the current RTL; 54,498 and 60,332 in signoff-2 | route-5, cell count; signoff-2 |
+| Core clock at SS (0.63 V, 100 C) | 1.111 ns, setup slack >= 0 | +0.07 ps in func, +744.5 ps in shift | signoff-3 |
+| Setup at TT and FF | >= 0 | +155.4 and +233.2 ps in func | signoff-3 |
+| Hold at SS, TT and FF | >= 0 in both modes | +9.7 / +11.2 / +5.2 ps in func, +9.8 / +11.2 / +5.2 ps in shift | signoff-3 |
+| Wakeup-select loop at SS | >= +50 ps | +100.4 ps | signoff-3, clock report |
+| Macro clock lead (R8) | 45 ps at FF to 200 ps at SS | 62.1 to 86.9 ps at FF, 115.6 to 139.0 ps at SS; no delay cell on a macro input | signoff-3, clock report |
+| Register clock skew, latency | | 52.7 ps, 302.3 ps mean at SS | signoff-3 |
+| Clock slew at TT | <= 60 ps | 49.9 ps | signoff-3 |
+| Port skew | registers on port paths within 30 ps of the mean | 28.5 ps | signoff-3 |
+| Independent FMAs, eight threads | >= 875 per 1000 cycles | 970 | signoff-3 bench |
+| Dependent FMA interval | <= 11 cycles | 8; 9 with a load return swept against each wakeup (R14) | signoff-3 bench |
+| Reset (R12) | every output changes only at its clock's edges, ports close at the stated edges | passes in every bench run | signoff-3 bench |
+| RTL coverage | >= 90% of lines and branches | 100.0% of lines, 99.7% of branches | signoff-3 |
+| Mutants caught | | 100% of mutants, 95% of control mutants (1 survivor, listed in doc/verification.rst) | signoff-3 |
+| Cells | 59,500 in the layout, within 5% (corrected from the requirement's 50,000) | 53,526 synthesized, 59,548 placed (1.00 of the plan) | signoff-3, cell count |
+| Cells added after routing | tens, not hundreds | 12 added, 40 resized, 126 nets routed again (736 added in fix-3) | signoff-3, timing fix |
 | Writeback queue depth | 2 to 6, nearest 50,000 cells | 2 | trial synthesis, f47e3aa |
-| SLVT share | <= 35% of cells | 9.5% | signoff-2, floorplan check |
-| Outline | about 3:2, fixed at freeze | 198.396 x 132.300 um, 26,248 um2, ratio 1.500 | flow/floorplan.tcl |
-| Starting utilization | 46% | 46.0% at floorplan, 48.9% final (outside the keep-out) | signoff-2, floorplan check |
-| Keep-out | square of about 6% at the northeast corner, no cells, no M1 to M7 | 39.69 um, 6.00%, no cell, wire or pin inside | signoff-2, floorplan check |
-| Static IR drop | <= 2.5% per rail | 10.8 mV, 1.54% (estimate, macros at 4.99 mW each) | signoff-2 |
-| Power | | 99.4 mW, of which 79.8 mW in the 16 macros (estimate) | signoff-2 |
-| Routing, DRC, LVS | clean | 0 router markers; DRC and LVS pass | signoff-2 |
-| Scan | 16 chains within 10% | 16 chains of 382 and 383, shift simulation passes | signoff-2, scan shift |
+| SLVT share | <= 35% of cells | 14.9% | signoff-3, floorplan check |
+| Outline | about 3:2, fixed at freeze, at most 26,248 um2 | 198.396 x 132.300 um, 26,248 um2, ratio 1.500 | signoff-3 |
+| Starting utilization | 46% | 46.0% at floorplan, 48.6% final (outside the keep-out) | signoff-3, floorplan check |
+| Keep-out | square of about 6% at the northeast corner, no cells, no M1 to M7 | 39.69 um, 6.00%, no cell, wire or pin inside | signoff-3, floorplan check |
+| Static IR drop | <= 2.5% per rail | 10.8 mV, 1.54% (estimate, macros at 4.99 mW each) | signoff-3 |
+| Power | | 99.8 mW, of which 79.8 mW in the 16 macros (estimate) | signoff-3 |
+| Routing, DRC, LVS | clean | 0 router markers, 513,207 um of wire; DRC and LVS pass | signoff-3 |
+| Scan | 16 chains within 10% | 16 chains of 383 in clock-tree order, shift simulation passes | signoff-3, scan shift |
 
 The cell figure of about 50,000 was the requirement's estimate. A trial
 synthesis by unit found the FMA, the divider, the select and the queues
