@@ -1,0 +1,124 @@
+# Jelep-FPU functional ECO revisions
+
+ECO_REVISIONS = eco1 eco2
+ECO_BUILD ?= build
+
+# Each revision starts from the base revision's final database and its parasitics
+ECO_BASE_DB ?= $(FLOW_DIR)/final.odb
+ECO_BASE_SPEF ?= $(FLOW_DIR)/views/jelep_fpu.spef
+
+# Read the base's lists from design.json itself, whatever DESIGN_JSON names
+eco_json = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
+ECO_BASE_RTL = $(call eco_json,design.json,["files"])
+ECO_BENCH_FILES = $(call eco_json,design.json,["bench"]["files"])
+eco_rtl = $(call eco_json,$(ECO_BUILD)/$(1)/design.json,["files"])
+ECO_RUN = THREADS=$(THREADS) openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# The final stage opens the database named in flow/final.tcl's flow_open line
+ECO_FINAL_SOURCE := $(shell sed -n 's/^flow_open \([a-z_]*\).*/\1/p' flow/final.tcl)
+
+# Inputs of each stage of revision $(1)
+eco_inputs_rtl = design.json $(ECO_BASE_RTL) $(ECO_BENCH_FILES) eco/design_json.py eco/$(1)/rtl.patch \
+	$(wildcard eco/$(1)/tb.patch)
+eco_inputs_synth = $(ECO_BUILD)/$(1)/design.json $(call eco_rtl,$(1)) flow/config.mk constraints/func/jelep_fpu.sdc
+eco_inputs_change = $(ECO_BASE_DB) $(wildcard $(ECO_BASE_SPEF)) eco/$(1)/eco.tcl eco/helpers.tcl flow/setup.tcl \
+	constraints/func/jelep_fpu.sdc
+eco_inputs_route = $(ECO_BASE_DB) $(ECO_BUILD)/$(1)/$(1).odb eco/routing.tcl flow/setup.tcl
+eco_inputs_final = $(ECO_BUILD)/$(1)/eco.odb flow/setup.tcl flow/final.tcl constraints/func/jelep_fpu.sdc
+
+# Hash the inputs of a revision's stage, as flow.mk does
+ECO_HASHES = $(foreach revision,$(ECO_REVISIONS),$(foreach stage,rtl synth change route final,\
+	$(ECO_BUILD)/$(revision)/$(stage).hash))
+
+$(ECO_HASHES): flow-force
+	@mkdir -p $(@D)
+	@sha256sum $(call eco_inputs_$(basename $(notdir $@)),$(notdir $(@D))) > $@.new || { rm -f $@.new; false; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs of $(notdir $(@D)) $(basename $(notdir $@)) changed"; fi
+
+# Stages of one revision
+# eco/REVISION/eco.tcl is a session of its own: it reads ECO_DB, and ECO_SPEF if it times anything,
+# makes the change, legalizes the new cells and writes REVISION.odb into FLOW_DIR. eco/routing.tcl
+# then compares that database with the base and routes every changed net.
+define ECO_RULES
+.PHONY: $(1) $(1)-rtl $(1)-synth $(1)-route $(1)-report $(1)-scan-shift
+$(1): $(ECO_BUILD)/$(1)/final.odb $(ECO_BUILD)/$(1)/final.gds $(ECO_BUILD)/$(1)/views/jelep_fpu_SS.lib \
+	$(ECO_BUILD)/$(1)/views/jelep_fpu_FF.lib
+$(1)-rtl: $(ECO_BUILD)/$(1)/design.json
+$(1)-synth: $(ECO_BUILD)/$(1)/synth.v
+$(1)-route: $(ECO_BUILD)/$(1)/eco.odb
+
+$(ECO_BUILD)/$(1)/synth.hash: $(ECO_BUILD)/$(1)/design.json
+$(ECO_BUILD)/$(1)/change.hash: $(ECO_BASE_DB)
+$(ECO_BUILD)/$(1)/route.hash: $(ECO_BUILD)/$(1)/$(1).odb
+$(ECO_BUILD)/$(1)/final.hash: $(ECO_BUILD)/$(1)/eco.odb
+
+# Patch a copy of the RTL, and of the bench where the revision has a bench patch
+$(ECO_BUILD)/$(1)/design.json: $(ECO_BUILD)/$(1)/rtl.hash
+	rm -rf $(ECO_BUILD)/$(1)/rtl $(ECO_BUILD)/$(1)/tb
+	mkdir -p $(ECO_BUILD)/$(1)/rtl
+	cp $(ECO_BASE_RTL) $(ECO_BUILD)/$(1)/rtl/
+	patch -d $(ECO_BUILD)/$(1) -p1 --batch --no-backup-if-mismatch < eco/$(1)/rtl.patch
+	if [ -f eco/$(1)/tb.patch ]; then \
+	    mkdir -p $(ECO_BUILD)/$(1)/tb && cp $(ECO_BENCH_FILES) $(ECO_BUILD)/$(1)/tb/ && \
+	    patch -d $(ECO_BUILD)/$(1) -p1 --batch --no-backup-if-mismatch < eco/$(1)/tb.patch; \
+	fi
+	python3 eco/design_json.py design.json $(ECO_BUILD)/$(1)
+
+# Synthesize the patched RTL with the base's settings, for the equivalence proof
+$(ECO_BUILD)/$(1)/synth.v: $(ECO_BUILD)/$(1)/synth.hash
+	env -u MAKEFLAGS -u MAKELEVEL $$(MAKE) -C $(FLOW_HOME) \
+	    DESIGN_CONFIG=$(abspath flow/config.mk) DESIGN_JSON=$(abspath $(ECO_BUILD)/$(1)/design.json) \
+	    WORK_HOME=$(abspath $(ECO_BUILD)/$(1)/orfs) NUM_CORES=$(THREADS) \
+	    DONT_USE_CELLS='$(FLOW_DONT_USE)' clean_synth synth
+	cp $(ECO_BUILD)/$(1)/orfs/results/asap7/jelep_fpu/base/1_2_yosys.v $$@
+	cp $(ECO_BUILD)/$(1)/orfs/reports/asap7/jelep_fpu/base/synth_stat.txt $(ECO_BUILD)/$(1)/synth_stat.txt
+
+# Make the change on the base database
+$(ECO_BUILD)/$(1)/$(1).odb: $(ECO_BUILD)/$(1)/change.hash
+	ECO_DB=$(abspath $(ECO_BASE_DB)) ECO_SPEF=$(abspath $(ECO_BASE_SPEF)) FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) \
+	    $(ECO_RUN) -log $(ECO_BUILD)/$(1)/$(1).log eco/$(1)/eco.tcl
+
+# Route the changed nets and fill
+# The reports do not stop the stage, as in flow.mk. Sign-off judges the final database.
+$(ECO_BUILD)/$(1)/eco.odb: $(ECO_BUILD)/$(1)/route.hash
+	ECO_REVISION=$(1) ECO_DB=$(abspath $(ECO_BASE_DB)) FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) \
+	    $(ECO_RUN) -log $(ECO_BUILD)/$(1)/eco.log eco/routing.tcl
+	for corner in SS FF; do \
+	    CLOCK_REPORT_DB=$(abspath $(ECO_BUILD)/$(1))/eco.odb CLOCK_REPORT_CORNER=$$$$corner \
+	    CLOCK_REPORT_OUT=$(abspath $(ECO_BUILD)/$(1))/eco_clock_$$$$corner.rpt FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) \
+	    $(ECO_RUN) -log $(ECO_BUILD)/$(1)/eco_clock_$$$$corner.log scripts/clock_report.tcl || exit 1; \
+	done || echo "eco: WARNING, the $(1) clock report failed, see $(ECO_BUILD)/$(1)/eco_clock_*.log"
+	$$(MAKE) --no-print-directory $(1)-report
+
+# Report the new cells' slack and their clock leaves' skew, one session for each corner and mode
+$(1)-report:
+	for view in SS:func FF:func FF:shift; do \
+	    ECO_REPORT_CORNER=$$$${view%:*} ECO_REPORT_MODE=$$$${view#*:} FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) \
+	    $(ECO_RUN) -log $(ECO_BUILD)/$(1)/eco_timing_$$$${view%:*}_$$$${view#*:}.log eco/report.tcl || exit 1; \
+	done || echo "eco: WARNING, the $(1) timing report failed, see $(ECO_BUILD)/$(1)/eco_timing_*.log"
+
+# Write the final database, netlist and views with the base's final stage
+$(ECO_BUILD)/$(1)/final.odb: $(ECO_BUILD)/$(1)/final.hash
+	test -n "$(ECO_FINAL_SOURCE)"
+	if [ "$(ECO_FINAL_SOURCE)" != eco ]; then ln -sf eco.odb $(ECO_BUILD)/$(1)/$(ECO_FINAL_SOURCE).odb; fi
+	FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) $(ECO_RUN) -log $(ECO_BUILD)/$(1)/final.log flow/final.tcl
+
+$(ECO_BUILD)/$(1)/views/jelep_fpu_%.lib: $(ECO_BUILD)/$(1)/final.odb flow/timing_model.tcl
+	VIEW_CORNER=$$* FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) \
+	    $(ECO_RUN) -log $(ECO_BUILD)/$(1)/timing_model_$$*.log flow/timing_model.tcl
+
+$(ECO_BUILD)/$(1)/final.gds: $(ECO_BUILD)/$(1)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	    --output $(ECO_BUILD)/$(1)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(ECO_BUILD)/$(1)
+	GDS_ALLOW_EMPTY='fakeregfile_64x64' klayout -zz -rd design_name=jelep_fpu \
+	    -rd in_def=$(ECO_BUILD)/$(1)/final.def -rd in_files="$(FLOW_GDS)" -rd seal_file= \
+	    -rd out_file=$$@ -rd tech_file=$(ECO_BUILD)/$(1)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py >$(ECO_BUILD)/$(1)/gds.log 2>&1 || \
+	    (tail -20 $(ECO_BUILD)/$(1)/gds.log; rm -f $$@; false)
+
+# Shift every chain of the revision's final database
+$(1)-scan-shift: $(ECO_BUILD)/$(1)/final.odb
+	SCAN_DB=$(ECO_BUILD)/$(1)/final.odb SCAN_WORK=$(ECO_BUILD)/$(1)/scan bash scripts/scan_shift.sh
+endef
+
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call ECO_RULES,$(revision))))
