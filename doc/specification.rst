@@ -1167,6 +1167,110 @@ placed at the driver, so the clock gate gains slack. The figures of the
 first run on the routed database are in the run record "Writeback priority
 ECO on the routed base".
 
+ECO revisions
+-------------
+
+Each ECO revision is made by a script on the base revision's final
+database, so the base RTL, constraints and scripts stay as they are and
+``make`` still builds the base. ``make eco2`` (``make eco1`` alike) runs
+these steps in ``build/eco2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Step
+     - Work
+   * - RTL
+     - Copies the RTL, applies ``eco/eco2/rtl.patch`` and writes a
+       ``design.json`` that names the copy. A bench patch, where the revision
+       has one, is applied to a copy of the bench in the same way
+   * - Synthesis
+     - Synthesizes the patched copy with the base's settings. This netlist is
+       the reference of the equivalence proof
+   * - Change
+     - ``eco/eco2/eco.tcl`` reads the base's final database, finds the
+       registers, ports and nets that it needs by name, adds and connects
+       the new cells, and legalizes them with every base cell locked
+   * - Routing
+     - ``eco/routing.tcl`` compares the changed database with the base, routes
+       every net whose pins changed, globally and then in detail, and fills
+       the rows
+   * - Final
+     - The base's final stage and Liberty views, run on the revision's
+       database
+
+A new register joins the clock leaf and the scan chain of the nearest base
+register of the same clock. It takes that register's leaf, scan enable and
+scan input, and drives its scan input in turn, so the added shift path lies
+on one leaf and each chain grows by the registers placed on it.
+
+Detailed routing of a change on this block can stop with DRT-1231, a pin
+without an access point, on a net that the change did not touch. Every such
+stop so far was at the SE pin of a scan flop, so the routing step removes
+the wires of the scan-enable nets before detailed routing and routes them
+afresh from their guides. A stop at any other pin ends the session, and make
+runs the step again with that net's wires removed as well, up to five times.
+
+Revision eco2, back-pressure flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The load list records a back-pressure event in its register
+``backpressure`` at every edge at which ``load_valid`` is high and thread
+``load_thread`` has a pending load (a count above 0) while its ``ready_q``
+is low. With a load pending, ``ready_q`` is low only because the thread's
+writeback queue had no free entry, so this is the condition that the
+Interface document gives. The thread comes from ``load_write_thread``, which
+the load port's gated register takes at every edge with ``load_valid`` high.
+The register bus sets ERROR_STATUS bit 8 from the event in the next cycle, as
+it sets ILLEGAL_OP from ``illegal_valid``, so both bits meet a clear at the
+same edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Register
+     - Clock
+     - Holds
+   * - ``u_load_list.backpressure``
+     - ``clk``
+     - The event of the last edge
+   * - ``u_regs.error_backpressure``
+     - ``clk``
+     - ERROR_STATUS bit 8
+   * - ``u_regs.error_backpressure_thread[2:0]``
+     - ``clk``
+     - ERROR_STATUS bits 11:9
+   * - ``u_regs.write_backpressure_bit``
+     - ``axi_clk``
+     - ``s_axi_wdata[8]`` AND ``s_axi_wstrb[1]`` of write data that waits
+       for its address
+   * - ``u_regs.clear_backpressure``
+     - ``axi_clk``
+     - The clear of bit 8 for the next core cycle
+   * - ``u_regs.s_axi_rdata[11:8]``
+     - ``axi_clk``
+     - Read data, tied low in the base
+
+A write to ERROR_STATUS clears bit 8 when its data bit 8 and strobe 1 are
+both high, whatever strobe 0 is, and clears bit 0 only under strobe 0 as in
+the base. The clear of bit 8 is registered at the completing bus edge and
+acts in the first core cycle of the bus cycle, as the clear of ILLEGAL_OP
+does.
+
+On the base database the change adds 11 scan flops (``SDFHx1``), 82 LVT
+gates and port buffers and 7 delay cells, removes the four tie cells of
+``s_axi_rdata[11:8]``, and moves or resizes no base cell. The registers are
+placed beside their base neighbours (``load_write``, ``error_illegal``,
+``error_thread``, ``write_strobe``, ``clear_error`` and
+``s_axi_rdata[3:0]``), and the five core-clock registers join ungated
+``clk`` leaves. In shift every input counts from the core clock's mean
+arrival, so the bus inputs reach the new bus registers through so few gates
+that they miss hold by up to 19 ps at FF. Each of those D inputs therefore
+has an ``HB4xp67`` in front of it, and the event register an ``HB2xp67`` for
+the 2 ps that ``load_valid`` misses in ``func``.
+
 Verification
 ------------
 

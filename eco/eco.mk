@@ -80,9 +80,17 @@ $(ECO_BUILD)/$(1)/$(1).odb: $(ECO_BUILD)/$(1)/change.hash
 
 # Route the changed nets and fill
 # The reports do not stop the stage, as in flow.mk. Sign-off judges the final database.
+# A session that ends with code 3 has noted a net whose pin lost access, and the next one routes it
+# afresh.
 $(ECO_BUILD)/$(1)/eco.odb: $(ECO_BUILD)/$(1)/route.hash
-	ECO_REVISION=$(1) ECO_DB=$(abspath $(ECO_BASE_DB)) FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) \
-	    $(ECO_RUN) -log $(ECO_BUILD)/$(1)/eco.log eco/routing.tcl
+	rm -f $(ECO_BUILD)/$(1)/eco_access_nets.txt
+	for attempt in 1 2 3 4 5; do \
+	    ECO_REVISION=$(1) ECO_DB=$(abspath $(ECO_BASE_DB)) FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) \
+	        $(ECO_RUN) -log $(ECO_BUILD)/$(1)/eco_$$$$attempt.log eco/routing.tcl; \
+	    status=$$$$?; \
+	    [ $$$$status -eq 3 ] || break; \
+	done; \
+	test $$$$status -eq 0
 	for corner in SS FF; do \
 	    CLOCK_REPORT_DB=$(abspath $(ECO_BUILD)/$(1))/eco.odb CLOCK_REPORT_CORNER=$$$$corner \
 	    CLOCK_REPORT_OUT=$(abspath $(ECO_BUILD)/$(1))/eco_clock_$$$$corner.rpt FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) \

@@ -174,42 +174,73 @@ dict for {name net} $nets {
 }
 puts "$revision: gave guides to $guided nets"
 
-# Route the changed nets in detail
-# On a routed block of this size the router can stop with DRT-1231, a pin without an access point, on
-# a net that the change did not touch. That net's wires are destroyed as well and routing starts
-# again, up to five times.
-set rerouted [dict size $nets]
+# Remove the wires of the scan-enable nets and of nets that lost pin access before
+# Detailed routing on this block stops with DRT-1231, a pin without an access point, at pins of nets
+# that the change did not touch. Every stop seen so far was at the SE pin of a scan flop, and the
+# stop moved to another such pin after the first net's wires alone were removed. The scan-enable
+# nets therefore keep only their guides and are routed afresh. A stop at any other pin ends the
+# session with code 3, after its net is noted in eco_access_nets.txt, and make starts the step
+# again, which removes that net's wires as well.
+set fresh_nets {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm SE] getNet]
+        if {$net ne "NULL"} {
+            dict set fresh_nets [$net getName] $net
+        }
+    }
+}
+set access_file $flow_dir/eco_access_nets.txt
 set access_nets {}
-for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route -output_drc $flow_dir/eco_drc.rpt -output_maze $flow_dir/eco_maze.log \
-            -droute_end_iter 64 -verbose 1
-    } message]
-    set router_log [utl::teeStringEnd]
-    if {!$failed} break
+if {[file exists $access_file]} {
+    set source [open $access_file]
+    foreach name [split [string trim [read $source]] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "$revision: $access_file names net $name, which is not in the database"
+        }
+        dict set fresh_nets $name $net
+        dict set access_nets $name 1
+    }
+    close $source
+}
+dict for {name net} $fresh_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set rerouted [llength [lsort -unique [concat [dict keys $nets] [dict keys $fresh_nets]]]]
+puts "$revision: [dict size $fresh_nets] scan-enable and earlier stopped nets routed afresh"
+
+# Route the changed nets in detail
+utl::teeStringBegin
+set failed [catch {
+    detailed_route -output_drc $flow_dir/eco_drc.rpt -output_maze $flow_dir/eco_maze.log \
+        -droute_end_iter 64 -verbose 1
+} message]
+set router_log [utl::teeStringEnd]
+if {$failed} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} "$router_log\n$message"]
-    if {[llength $pins] == 0 || $attempt == 5} {
+    if {[llength $pins] == 0} {
         error "$revision: detailed routing stopped: $message"
     }
+    set record [open $access_file a]
     foreach {line pin} $pins {
         set split [string last / $pin]
         set name [string range $pin 0 [expr {$split - 1}]]
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $name]]
-        }
-        if {$inst eq "NULL"} {
             error "$revision: DRT-1231 names pin $pin, which is not in the database"
         }
         set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            dict set access_nets [$net getName] 1
-            incr rerouted
+        if {$net eq "NULL" || [dict exists $fresh_nets [$net getName]]} {
+            error "$revision: pin $pin lost access although its net was routed afresh"
         }
-        puts "$revision: attempt $attempt stopped at $pin, its net is routed again"
+        puts $record [$net getName]
+        puts "$revision: routing stopped at $pin, net [$net getName] is routed afresh in the next session"
     }
+    close $record
+    exit 3
 }
 set markers [lindex [regexp -all -inline {Number of violations = (\d+)} $router_log] end]
 if {$markers eq ""} {
@@ -262,7 +293,6 @@ set lines [list \
     [format "added_and_moved_pct %.2f" [expr {100.0 * ($count_added + $count_moved) / $standard_cells}]] \
     "nets_rerouted $rerouted" \
     "nets_rerouted_for_pin_access [dict size $access_nets]" \
-    "route_attempts $attempt" \
     "drc_markers $markers" \
     "run_time_s [expr {[clock seconds] - $flow_start}]"]
 set report [open $flow_dir/eco.rpt w]

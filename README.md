@@ -91,6 +91,7 @@ the core's M8 straps cross its M7 straps. The runs and their records are in
 | `tests/cases/` | case files written by `model/gen_cases.py` |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | synthesis settings and the floorplan, grid, scan, placement, clock tree, route, post-route timing fix and final stages |
+| `eco/` | the ECO revisions: each one's RTL patch and change script, and the shared make, routing and report steps |
 | `scripts/` | the project's own checks (floorplan and scan, scan shift, four-state reset, clock and loop report, cell count, early IR), `make signoff` and the CI script |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, review table, verification |
@@ -123,6 +124,8 @@ Icarus Verilog (the four-state and scan checks), Python 3 and ImageMagick
 | `make cell-count` | standard cells of the final database against the planned 59,500 |
 | `make unit-cells` | trial synthesis with every module kept, and the cells of each unit |
 | `make picture-units` | draw a placed database by unit (`UNITS_DB`, route by default) and report where each unit lies |
+| `make eco1`, `make eco2` | an ECO revision on the base's final database: patched RTL, its synthesis, the change, routing of the changed nets, final database and views in `build/eco1/` or `build/eco2/` (`ECO_BASE_DB` names another start) |
+| `make eco2-report`, `make eco2-scan-shift` | the revision's new cells' slack and clock-leaf skew, and the shift simulation on its final database |
 | `make power-sources`, `make early-ir` | write the IR-drop feed points, estimate the drop on the placed block |
 
 `.ci/run` checks that the tools are installed and calls `make ci`. Each flow
