@@ -12,6 +12,7 @@ all: place
 include flow/flow.mk
 include flow/units.mk
 include eco/eco.mk
+include flow/views.mk
 include scripts/power.mk
 -include tb/tb.mk
 include scripts/checks.mk

@@ -36,13 +36,18 @@ if [ "$build_status" -ne 0 ]; then
     exit 1
 fi
 
-# Start the sign-off command
-echo "signoff: signoff run (log build/checks/signoff.log)"
-signoff run signoff/jelep_fpu.toml --out "$SIGNOFF_OUT" -j "$THREADS" $SIGNOFF_FLAGS \
-    >build/checks/signoff.log 2>&1 &
+# Build the hand-off views of the base
+make views THREADS="$THREADS" >>build/checks/build.log 2>&1
+record views "$([ $? -eq 0 ] && echo PASS || echo FAIL)"
+
+# Start the sign-off command on the base
+# The ECO revisions are built beside it, so each side takes part of the machine.
+echo "signoff: signoff run on base (log build/checks/signoff_base.log)"
+signoff run signoff/jelep_fpu.toml --out "$SIGNOFF_OUT/base" -j $(( THREADS - 2 )) $SIGNOFF_FLAGS \
+    >build/checks/signoff_base.log 2>&1 &
 signoff_pid=$!
 
-# Run the project's own checks beside it
+# Run the project's own checks on one revision's final database
 run_check() {
     local name=$1
     shift
@@ -54,28 +59,62 @@ run_check() {
         tail -n 15 "build/checks/$name.log"
     fi
 }
-run_check scan_shift make scan-shift SCAN_DB=build/flow/final.odb
+revision_checks() {
+    local revision=$1 dir=$2
+    run_check "scan_shift_$revision" make scan-shift SCAN_DB="$dir/final.odb" SCAN_WORK="$dir/scan"
+    run_check "floorplan_$revision" env FLOORPLAN_DB="$dir/final.odb" \
+        openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+    for corner in SS FF; do
+        run_check "clock_${corner}_$revision" env CLOCK_REPORT_DB="$PWD/$dir/final.odb" CLOCK_REPORT_CORNER=$corner \
+            CLOCK_REPORT_OUT="$PWD/build/checks/clock_${corner}_$revision.rpt" \
+            openroad -no_init -no_splash -exit -threads 4 scripts/clock_report.tcl
+    done
+    run_check "cell_count_$revision" env CELL_COUNT_DB="$dir/final.odb" \
+        openroad -no_init -no_splash -exit -threads 1 scripts/cell_count.tcl
+}
 run_check xcheck make xcheck
-run_check floorplan env FLOORPLAN_DB=build/flow/final.odb \
-    openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
-for corner in SS FF; do
-    run_check "clock_$corner" env CLOCK_REPORT_DB="$PWD/build/flow/final.odb" CLOCK_REPORT_CORNER=$corner \
-        CLOCK_REPORT_OUT="$PWD/build/checks/clock_$corner.rpt" \
-        openroad -no_init -no_splash -exit -threads 4 scripts/clock_report.tcl
-done
-run_check cell_count env CELL_COUNT_DB=build/flow/final.odb \
-    openroad -no_init -no_splash -exit -threads 1 scripts/cell_count.tcl
+revision_checks base build/flow
 
-# Wait for the sign-off command
+# Build each ECO revision from the base's final database, then sign it off
+verdicts=()
+for revision in eco1 eco2; do
+    echo "signoff: building $revision (log build/checks/build_$revision.log)"
+    stage_start=$(date +%s)
+    if make "$revision" "$revision-synth" "$revision-views" THREADS="$THREADS" >"build/checks/build_$revision.log" 2>&1; then
+        record "build_$revision" PASS
+    else
+        record "build_$revision" FAIL
+        tail -n 30 "build/checks/build_$revision.log"
+        verdicts+=("$revision:no build")
+        continue
+    fi
+    echo "stage $revision $(( $(date +%s) - stage_start )) s" | tee -a build/checks/stage_times.txt
+    revision_checks "$revision" "build/$revision"
+    echo "signoff: signoff run on $revision (log build/checks/signoff_$revision.log)"
+    signoff run signoff/jelep_fpu.toml -D variant="$revision" --out "$SIGNOFF_OUT/$revision" -j "$THREADS" \
+        $SIGNOFF_FLAGS >"build/checks/signoff_$revision.log" 2>&1
+    verdict=$(grep -o 'SIGNOFF [A-Z]*' "build/checks/signoff_$revision.log" | tail -n 1)
+    record "signoff_command_$revision" "${verdict:-no verdict}"
+    tail -n 20 "build/checks/signoff_$revision.log"
+    verdicts+=("$revision:${verdict:-no verdict}")
+done
+
+# Wait for the sign-off command on the base
 wait "$signoff_pid"
-signoff_status=$?
-verdict=$(grep -o 'SIGNOFF [A-Z]*' build/checks/signoff.log | tail -n 1)
-record signoff_command "${verdict:-no verdict, exit $signoff_status}"
-tail -n 40 build/checks/signoff.log
+verdict=$(grep -o 'SIGNOFF [A-Z]*' build/checks/signoff_base.log | tail -n 1)
+record signoff_command_base "${verdict:-no verdict}"
+tail -n 40 build/checks/signoff_base.log
+verdicts+=("base:${verdict:-no verdict}")
 
 # Judge
+# The design is signed off only when every revision passes and no own check failed.
 echo "signoff: total $(( $(date +%s) - start )) s"
-if [ "$verdict" = "SIGNOFF PASS" ] && ! grep -q ' FAIL ' "$SUMMARY"; then
+failed=0
+for entry in "${verdicts[@]}"; do
+    echo "signoff: ${entry%%:*} ${entry#*:}"
+    [ "${entry#*:}" = "SIGNOFF PASS" ] || failed=1
+done
+if [ "$failed" -eq 0 ] && ! grep -q ' FAIL ' "$SUMMARY"; then
     echo "signoff: PASS"
     exit 0
 fi
