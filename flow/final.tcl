@@ -25,6 +25,33 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $flow_dir/final.v
 write_abstract_lef -bloat_occupied_layers $views/jelep_fpu.lef
 
+# Open the keep-out in the abstract
+# The bloated obstructions cover the whole outline, which would bar the core's monitor from the
+# northeast square. Each layer's outline rectangle becomes the two rectangles around the keep-out.
+set micron [$block getDbUnitsPerMicron]
+set keepout [lindex [$block getBlockages] 0]
+if {[llength [$block getBlockages]] != 1} {
+    error "final: expected one placement blockage, the keep-out"
+}
+set box [$keepout getBBox]
+set die [$block getDieArea]
+foreach name {die_x die_y keep_x keep_y} value [list [$die xMax] [$die yMax] [$box xMin] [$box yMin]] {
+    set $name [format %g [expr {double($value) / $micron}]]
+}
+set source [open $views/jelep_fpu.lef]
+set text [read $source]
+close $source
+set outline "RECT  0 0 $die_x $die_y ;"
+set cut "RECT  0 0 $die_x $keep_y ;\n     RECT  0 $keep_y $keep_x $die_y ;"
+set count [regsub -all -- [string map {. \\.} $outline] $text $cut text]
+if {$count < 7} {
+    error "final: found $count outline obstructions in the abstract, expected one a layer from M1 to M7"
+}
+set target [open $views/jelep_fpu.lef w]
+puts -nonewline $target $text
+close $target
+puts "final: opened the keep-out in $count obstruction layers of the abstract"
+
 # Write the DEF for the stream-out without the keep-out obstructions
 # KLayout would stream the obstructions as metal on M1 to M7.
 foreach obstruction [$block getObstructions] {
