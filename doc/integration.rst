@@ -420,8 +420,9 @@ Nothing of the block is on M8 or M9.
 
 The straps east of x = 158.7 um stop at y = 92.54 um, below the keep-out. The
 short VDD strap at x = 157.52 um runs from y = 100.11 to 130.15 um beside the
-keep-out's west edge. These figures were read from the final database of
-signoff-3 with the pin map command above, whose output ends with this table.
+keep-out's west edge. The layer, width, centers and extent were read from
+the final database of signoff-3 by the pin map command above, and the cut and
+short straps from its LEF.
 
 M8 straps and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -467,11 +468,12 @@ the block from the feed points.
 
 Your grid from the supply down to the block's M7 pins may therefore take the
 remaining 0.96% of each rail, about 6.7 mV. The block's figures are estimates
-on the safe side. Sign-off counts each register-file macro at 4.99 mW, the power that it
-takes from the kit's typical-only Liberty at 900 MHz (clock-pin energy on both
-macro clocks), against the 1.5 mW a macro of the requirement. The 16 macros
-draw 79.8 mW of the block's 99.8 mW at TT on the testbench's sustained
-workload. The drop at 1.5 mW a macro has not been analyzed.
+on the safe side. Sign-off counts each register-file macro at 4.99 mW, the
+power that it takes from the kit's typical-only Liberty at 900 MHz
+(clock-pin energy on both macro clocks), against the 1.5 mW a macro given in
+the Specification, section Power grid. The 16 macros draw 79.8 mW of the
+block's 99.8 mW at TT on the testbench's sustained workload. The drop at
+1.5 mW a macro has not been analyzed.
 
 Keep-out
 --------
