@@ -485,10 +485,10 @@ block's straps, and the floorplan check of signoff-3 found no instance and
 no supply, pin or wire shape inside it. You can place the monitor there and
 route it on M1 to M7.
 
-Note that the LEF of signoff-3 is a plain rectangle of the whole outline,
-with obstructions on M1 to M7 that cover the keep-out as well, because the
-abstract is written with every occupied layer bloated to the outline. Take
-the keep-out from the coordinates above, not from the LEF's obstructions.
+The LEF leaves the keep-out open. Its obstructions cover every occupied
+layer up to M7 across the outline, except the keep-out square, so each
+layer has two rectangles, the south band below y = 92.61 um and the
+northwest part west of x = 158.706 um.
 
 Figures on the typical-only register-file model
 -----------------------------------------------
