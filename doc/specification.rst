@@ -967,7 +967,11 @@ mean register arrival at FF and at most 200 ps before it at SS.
    * - Early at SS, about 80 ps
      - 45 ps / 0.58
    * - Early at SS, at most 200 ps
-     - Keeps over 400 ps of setup slack on the write path
+     - Bounds the setup time that the lead takes from every path into the
+       macros. The plan expected over 400 ps of slack on the write path. In
+       signoff-3 the worst macro input kept only +8.4 ps at SS, so the lead
+       must not grow past the 115.6 to 139.0 ps of that run without a new
+       timing run
 
 The ``axi_clk`` gate sits near the root, so both domains share most of the
 tree.
