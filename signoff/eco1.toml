@@ -46,3 +46,54 @@ names = [
     "s_axi_rdata[31]"
 ]
 reason = "every register field lies in bits 11 to 0 and the ID value 0x4A465055 has 0 in these bits above 7, so they always read 0"
+
+# mutants on the modules that the revision changes
+# A module inside a kept module (the FMA's stages, the divide and store turns, the macro wrapper) goes
+# with its parent and takes no entry of its own.
+[[mutants.keep]]
+module = "jelep_clock_gate"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
+
+[[mutants.keep]]
+module = "jelep_div"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
+
+[[mutants.keep]]
+module = "jelep_fma"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
+
+[[mutants.keep]]
+module = "jelep_idiv_result"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
+
+[[mutants.keep]]
+module = "jelep_int_slot"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
+
+[[mutants.keep]]
+module = "jelep_load_list"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
+
+[[mutants.keep]]
+module = "jelep_operand"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
+
+[[mutants.keep]]
+module = "jelep_regfile"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
+
+[[mutants.keep]]
+module = "jelep_regs"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
+
+[[mutants.keep]]
+module = "jelep_reset_sync"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
+
+[[mutants.keep]]
+module = "jelep_select"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
+
+[[mutants.keep]]
+module = "jelep_store_fifo"
+reason = "unchanged from the base revision, whose own mutant draw covers it"

@@ -55,3 +55,54 @@ names = [
     "s_axi_rdata[29]", "s_axi_rdata[31]"
 ]
 reason = "every register field lies in bits 11 to 0 and the ID value 0x4A465055 has 0 in these bits above 11, so they always read 0"
+
+# mutants on the modules that the revision changes
+# A module inside a kept module (the FMA's stages, the divide and store turns, the macro wrapper, the bank
+# arbiters and writeback queues) goes with its parent and takes no entry of its own.
+[[mutants.keep]]
+module = "jelep_clock_gate"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
+
+[[mutants.keep]]
+module = "jelep_div"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
+
+[[mutants.keep]]
+module = "jelep_fma"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
+
+[[mutants.keep]]
+module = "jelep_idiv_result"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
+
+[[mutants.keep]]
+module = "jelep_int_slot"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
+
+[[mutants.keep]]
+module = "jelep_op_queue"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
+
+[[mutants.keep]]
+module = "jelep_operand"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
+
+[[mutants.keep]]
+module = "jelep_regfile"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
+
+[[mutants.keep]]
+module = "jelep_reset_sync"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
+
+[[mutants.keep]]
+module = "jelep_select"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
+
+[[mutants.keep]]
+module = "jelep_store_fifo"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
+
+[[mutants.keep]]
+module = "jelep_writeback"
+reason = "unchanged from the base revision, whose own mutant draw covers it"
