@@ -243,7 +243,7 @@
    endtask
  
    // Latencies of each result alone, and the offset at which the two are written in one cycle
-@@ -2701,6 +2777,242 @@
+@@ -2701,6 +2777,371 @@
      expect_register(ADDR_ERROR_STATUS, 32'h0, "ERROR_STATUS after the bank order phase");
    endtask
  
@@ -456,6 +456,129 @@
 +                     t, worst, t ^ 1));
 +  endtask
 +
++  // Drive ops of one thread in order, each as soon as the last is taken, and note the edge of each take
++  task automatic offer_in_order(stream_op_t ops [$], output longint taken [$], input string what);
++    int waited = 0;
++
++    stream_driver_on = 1'b0;
++    taken.delete();
++    foreach (ops[i]) begin
++      drive_op(ops[i], 1'b0);
++      do begin
++        next_drive();
++        if (++waited > 300)
++          fail($sformatf("%s: operation %0d of thread %0d not taken in 300 cycles", what, i, ops[i].thread));
++      end while (!op_taken_now);
++      taken.push_back(edge_count);
++    end
++    idle_op();
++  endtask
++
++  // An FDIV result that the operations behind it name only in fields that they do not read: an FLOAD in rs1, rs2
++  // and rs3, an FADD in rs3 and an FSTORE in rd, rs1 and rs3. None of them may wait for the FDIV, so the stores
++  // behind them must all leave before the FDIV's own store leaves when it is alone.
++  task automatic priority_unused_fields(int t);
++    stream_op_t divide = make_op(t, OP_FDIV, 20, 4, 2, 0);
++    stream_op_t divide_store = make_op(t, OP_FSTORE, 0, 0, 20, 0);
++    stream_op_t load = make_op(t, OP_FLOAD, 21, 20, 20, 20);
++    stream_op_t add = make_op(t, OP_FADD, 22, 1, 2, 20);
++    stream_op_t add_store = make_op(t, OP_FSTORE, 20, 20, 22, 20);
++    stream_op_t one_store = make_op(t, OP_FSTORE, 20, 20, 1, 20);
++    stream_op_t load_store = make_op(t, OP_FSTORE, 20, 20, 21, 20);
++    logic [63:0] quotient = fp64_result(OP_FDIV, streams.value[t][4], streams.value[t][2], '0);
++    stream_op_t ops [$];
++    longint taken [$];
++    longint alone;
++    longint stores_before;
++    longint last [3];
++    int waited = 0;
++
++    if (!(streams.known[t][1] && streams.known[t][2] && streams.known[t][4]))
++      fail("bench error: unused fields need f1, f2 and f4 written");
++    divide_store.data = quotient;
++    load.data = {32'hF1E1_D000 + 32'(t), 32'(edge_count)};
++    add_store.data = fp64_result(OP_FADD, streams.value[t][1], streams.value[t][2], '0);
++    one_store.data = streams.value[t][1];
++    load_store.data = load.data;
++    load_driver_on = 1'b1;
++
++    // Time the FDIV and its store alone
++    ops = '{divide, divide_store};
++    offer_in_order(ops, taken, "unused fields");
++    while (!(thread_last_store[t] > taken[0])) begin
++      next_drive();
++      if (++waited > 300)
++        fail($sformatf("unused fields: the store of the FDIV of thread %0d did not leave", t));
++    end
++    alone = thread_last_store[t] - taken[0];
++
++    // The same FDIV with the operations that name f20 in unused fields between it and its store
++    stores_before = thread_stores[t];
++    ops = '{divide, load, add, add_store, one_store, load_store, divide_store};
++    offer_in_order(ops, taken, "unused fields");
++    waited = 0;
++    while (thread_stores[t] < stores_before + 4) begin
++      next_drive();
++      for (int i = 0; i < 3; i++)
++        if (thread_stores[t] == stores_before + i + 1)
++          last[i] = thread_last_store[t];
++      if (++waited > 300)
++        fail($sformatf("unused fields: the stores of thread %0d did not all leave", t));
++    end
++    $display("unused fields: thread %0d, stores behind the FDIV left %0d, %0d and %0d edges after it, its own store %0d edges alone",
++             t, last[0] - taken[0], last[1] - taken[0], last[2] - taken[0], alone);
++    for (int i = 0; i < 3; i++)
++      if (last[i] - taken[0] >= alone)
++        fail($sformatf("unused fields: store %0d of thread %0d behind an FDIV to f20 left %0d edges after it, not before the FDIV's store alone (%0d), so an operation waited on an unused field",
++                       i + 1, t, last[i] - taken[0], alone));
++
++    streams.value[t][20] = quotient;
++    streams.value[t][21] = load.data;
++    streams.value[t][22] = add_store.data;
++    streams.known[t][21] = 1'b1;
++    streams.known[t][22] = 1'b1;
++    stream_driver_on = 1'b1;
++    wait_streams_done("unused fields", 500);
++  endtask
++
++  // Four FLOADs of one thread, each offered once the last has issued. The queue never holds more than one
++  // operation, so op_ready of the thread must stay high throughout, in the cycle after an issue as well.
++  task automatic queue_single_ops(int t);
++    logic [63:0] data [4];
++
++    stream_driver_on = 1'b0;
++    load_driver_on = 1'b1;
++    idle_op();
++    for (int k = 0; k < 4; k++) begin
++      stream_op_t load = make_op(t, OP_FLOAD, 16 + k, 0, 0, 0);
++      longint taken = 0;
++      int waited = 0;
++
++      load.data = {32'h51E6_0000 + 32'(t), 32'(k)};
++      data[k] = load.data;
++      drive_op(load, 1'b0);
++      while (!(taken != 0 && load_ready_rise[t] > taken && edge_count >= load_ready_rise[t] + 3)) begin
++        next_drive();
++        if (op_valid && op_taken_now) begin
++          taken = edge_count;
++          idle_op();
++        end
++        if (!op_ready[t])
++          fail($sformatf("op_ready[%0d] fell with at most one operation in the thread's queue (FLOAD %0d of 4)", t, k + 1));
++        if (++waited > 100)
++          fail($sformatf("queue single ops: FLOAD %0d of thread %0d was not taken or did not issue", k + 1, t));
++      end
++    end
++
++    for (int k = 0; k < 4; k++) begin
++      streams.value[t][16 + k] = data[k];
++      streams.known[t][16 + k] = 1'b1;
++      push_store(t, 16 + k);
++    end
++    stream_driver_on = 1'b1;
++    wait_streams_done("queue single ops", 500);
++  endtask
++
 +  // Writeback priority of revision eco1
 +  task automatic test_priority();
 +    $display("priority: needed and unneeded results for one bank in one cycle");
@@ -481,12 +604,18 @@
 +    $display("priority mix: chains against unneeded load returns");
 +    for (int bank = 0; bank < THREADS / 2; bank++)
 +      priority_mix(2 * bank + bank % 2);
++
++    $display("priority: sources in unused fields, and op_ready with one operation queued");
++    for (int t = 0; t < THREADS; t++) begin
++      priority_unused_fields(t);
++      queue_single_ops(t);
++    end
 +  endtask
 +
    // One process for each run, which keeps each compiled process small
    initial begin
      wait (run_started);
-@@ -2842,6 +3154,15 @@
+@@ -2842,6 +3283,15 @@
      if (test_name == "wbdepth") begin
        test_wbdepth();
        test_bank_order();
@@ -502,7 +631,7 @@
        run_finished = 1'b1;
      end
    end
-@@ -2891,7 +3212,7 @@
+@@ -2891,7 +3341,7 @@
      $display("jelep_fpu_tb: out of reset at edge %0d", edge_count);
  
      if (!(test_name inside {"fma64", "fma32", "divsqrt", "idiv", "mix", "workload", "depchain", "regs",
