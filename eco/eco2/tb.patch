@@ -150,7 +150,27 @@
      expect_register(flags_address(1), 32'h0, "FLAGS of thread 1 after a core reset");
      write_register(ADDR_THREAD_ENABLE, 32'hFF);
      run_case_file("accumulator.hex", 20000);
-@@ -2137,6 +2168,19 @@
+@@ -2091,6 +2122,19 @@
+     push_store(6, 24);
+     push_store(6, 25);
+     wait_streams_done("reset_core setup", 1000);
++
++    // Leave an FLOAD without data on every thread
++    // The reset must empty each pending-load list, so no load_ready bit may rise after the release.
++    load_driver_on = 1'b0;
++    load_valid = 1'b0;
++    for (int t = 0; t < THREADS; t++)
++      offer_direct(make_op(t, OP_FLOAD, 20, 0, 0, 0), "reset_core: FLOAD left pending through the reset");
++    while (load_ready != 8'hFF) begin
++      next_drive();
++      if (++step > 100)
++        fail($sformatf("reset_core: the FLOADs left pending through the reset did not all issue (load_ready %02h)", load_ready));
++    end
++    step = 0;
+     store_ready_mode = STORE_READY_LOW;
+     push_random_divide(4);
+     push_store(6, 26);
+@@ -2137,6 +2181,19 @@
      longint enable_edge = 0;
      longint progress;
      bit read_done = 1'b0;
@@ -170,7 +190,7 @@
  
      stream_driver_on = 1'b1;
      load_driver_on = 1'b1;
-@@ -2226,12 +2270,12 @@
+@@ -2226,12 +2283,12 @@
                       enable_edge, first_bus_edge + 4));
      $display("reset_bus: load_ready[0] rose %0d clk edges after THREAD_ENABLE reset at register-bus edge 3", enable_edge - first_bus_edge - 4);
  
@@ -185,7 +205,7 @@
      s_axi_rready = 1'b1;
      while (!read_done) begin
        next_drive();
-@@ -2246,9 +2290,9 @@
+@@ -2246,9 +2303,9 @@
        if (r_hs) begin
          read_done = 1'b1;
          s_axi_rready = 1'b0;
@@ -198,7 +218,7 @@
        end
      end
      if (bus_rise_edge != release_edge)
-@@ -2264,6 +2308,8 @@
+@@ -2264,6 +2321,8 @@
        push_check(t, t == 1 ? FLAG_NX : 5'd0);
      wait_streams_done("reset_bus stream", 3000);
      expect_register(ADDR_THREAD_ENABLE, 32'hFF, "THREAD_ENABLE after the bus reset");
@@ -207,7 +227,7 @@
    endtask
  
    // Stream divides or stores on the threads of a mask, FMAs on the others, and check the share of each streaming thread
-@@ -2701,6 +2747,236 @@
+@@ -2701,6 +2760,303 @@
      expect_register(ADDR_ERROR_STATUS, 32'h0, "ERROR_STATUS after the bank order phase");
    endtask
  
@@ -405,6 +425,72 @@
 +    expect_register(ADDR_ERROR_STATUS, 32'h0, "ERROR_STATUS after a clear of both fields");
 +  endtask
 +
++  // Write with W taken ahead of AW, which is offered gap register-bus cycles later. The W pins carry the inverted
++  // data while the address waits, as AXI allows with s_axi_wvalid low, so only the data taken may act.
++  task automatic write_data_first(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, int gap);
++    bit data_done = 1'b0;
++    bit address_done = 1'b0;
++    bit response_done = 1'b0;
++    int idle = 0;
++    int waited = 0;
++
++    bus_acquire();
++    if (!axi_edge_now)
++      next_bus_drive();
++    s_axi_wvalid = 1'b1;
++    s_axi_wdata = data;
++    s_axi_wstrb = strobe;
++    s_axi_bready = 1'b1;
++    while (!response_done) begin
++      next_bus_drive();
++      if (++waited > BUS_TIMEOUT)
++        fail($sformatf("register bus: write of %08h to 0x%03h with W first not finished in %0d register-bus cycles",
++                       data, address, BUS_TIMEOUT));
++
++      // Handshakes at the edge just passed
++      if (s_axi_wvalid && w_hs) begin
++        data_done = 1'b1;
++        s_axi_wvalid = 1'b0;
++        s_axi_wdata = ~data;
++      end
++      if (s_axi_awvalid && aw_hs) begin
++        address_done = 1'b1;
++        s_axi_awvalid = 1'b0;
++      end
++      if (address_done && b_hs) begin
++        response_done = 1'b1;
++        s_axi_bready = 1'b0;
++        if (bresp_seen !== RESP_OKAY)
++          fail($sformatf("register bus: write of %08h to 0x%03h with W first answered %0d", data, address, bresp_seen));
++      end
++
++      // Offer the address after the gap
++      if (data_done && !address_done && !s_axi_awvalid) begin
++        if (idle == gap) begin
++          s_axi_awvalid = 1'b1;
++          s_axi_awaddr = address;
++        end
++        idle++;
++      end
++    end
++    bus_release();
++  endtask
++
++  // Writes whose data is taken two register-bus cycles ahead of the address
++  task automatic backpressure_write_order();
++    $display("backpressure: writes with W taken ahead of AW");
++    write_data_first(ADDR_THREAD_ENABLE, 32'hA5, 4'h1, 2);
++    expect_register(ADDR_THREAD_ENABLE, 32'hA5, "THREAD_ENABLE after a write with W taken ahead of AW");
++    write_register(ADDR_THREAD_ENABLE, 32'hFF);
++    backpressure_set(2);
++    offer_direct(make_op(6, OP_ILLEGAL, 0, 0, 0, 0), "illegal operation of thread 6");
++    expect_register(ADDR_ERROR_STATUS, backpressure_value(2) | 32'hD, "ERROR_STATUS with both fields set");
++    write_data_first(ADDR_ERROR_STATUS, 32'h1, 4'hF, 2);
++    expect_register(ADDR_ERROR_STATUS, backpressure_value(2), "ERROR_STATUS after a clear of ILLEGAL_OP alone with W ahead of AW");
++    write_data_first(ADDR_ERROR_STATUS, 32'h100, 4'h2, 2);
++    expect_register(ADDR_ERROR_STATUS, 32'h0, "ERROR_STATUS after a clear of LOAD_BACKPRESSURE alone with W ahead of AW");
++  endtask
++
 +  // Clears against a return of another thread that lands two edges before to three after the clear's edge E (R1)
 +  task automatic backpressure_race();
 +    longint rise;
@@ -438,13 +524,14 @@
 +  task automatic test_backpressure();
 +    backpressure_calibrate();
 +    backpressure_fields();
++    backpressure_write_order();
 +    backpressure_race();
 +  endtask
 +
    // One process for each run, which keeps each compiled process small
    initial begin
      wait (run_started);
-@@ -2795,6 +3071,12 @@
+@@ -2795,6 +3151,12 @@
    initial begin
      wait (regs_phase == 5);
      race_error_status();
@@ -457,7 +544,7 @@
      expect_register(ADDR_THREAD_ENABLE, 32'hFF, "THREAD_ENABLE at the end");
      run_finished = 1'b1;
    end
-@@ -2848,6 +3130,14 @@
+@@ -2848,6 +3210,14 @@
  
    initial begin
      wait (run_started);
@@ -472,7 +559,7 @@
      if (test_name == "wakeup") begin
        test_wakeup();
        run_finished = 1'b1;
-@@ -2891,7 +3181,7 @@
+@@ -2891,7 +3261,7 @@
      $display("jelep_fpu_tb: out of reset at edge %0d", edge_count);
  
      if (!(test_name inside {"fma64", "fma32", "divsqrt", "idiv", "mix", "workload", "depchain", "regs",
