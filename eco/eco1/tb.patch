@@ -243,7 +243,7 @@
    endtask
  
    // Latencies of each result alone, and the offset at which the two are written in one cycle
-@@ -2701,6 +2777,371 @@
+@@ -2701,6 +2777,376 @@
      expect_register(ADDR_ERROR_STATUS, 32'h0, "ERROR_STATUS after the bank order phase");
    endtask
  
@@ -490,7 +490,7 @@
 +    longint taken [$];
 +    longint alone;
 +    longint stores_before;
-+    longint last [3];
++    longint last [3] = '{0, 0, 0};
 +    int waited = 0;
 +
 +    if (!(streams.known[t][1] && streams.known[t][2] && streams.known[t][4]))
@@ -512,19 +512,22 @@
 +    end
 +    alone = thread_last_store[t] - taken[0];
 +
-+    // The same FDIV with the operations that name f20 in unused fields between it and its store
++    // Repeat it with the operations that name f20 in unused fields between the FDIV and its store
 +    stores_before = thread_stores[t];
 +    ops = '{divide, load, add, add_store, one_store, load_store, divide_store};
 +    offer_in_order(ops, taken, "unused fields");
 +    waited = 0;
 +    while (thread_stores[t] < stores_before + 4) begin
-+      next_drive();
 +      for (int i = 0; i < 3; i++)
-+        if (thread_stores[t] == stores_before + i + 1)
++        if (thread_stores[t] >= stores_before + i + 1 && last[i] == 0)
 +          last[i] = thread_last_store[t];
++      next_drive();
 +      if (++waited > 300)
 +        fail($sformatf("unused fields: the stores of thread %0d did not all leave", t));
 +    end
++    for (int i = 0; i < 3; i++)
++      if (last[i] == 0)
++        fail($sformatf("bench error: store %0d of thread %0d behind the FDIV was not seen to leave", i + 1, t));
 +    $display("unused fields: thread %0d, stores behind the FDIV left %0d, %0d and %0d edges after it, its own store %0d edges alone",
 +             t, last[0] - taken[0], last[1] - taken[0], last[2] - taken[0], alone);
 +    for (int i = 0; i < 3; i++)
@@ -545,15 +548,17 @@
 +  // operation, so op_ready of the thread must stay high throughout, in the cycle after an issue as well.
 +  task automatic queue_single_ops(int t);
 +    logic [63:0] data [4];
++    stream_op_t load;
++    longint taken;
++    int waited;
 +
 +    stream_driver_on = 1'b0;
 +    load_driver_on = 1'b1;
 +    idle_op();
 +    for (int k = 0; k < 4; k++) begin
-+      stream_op_t load = make_op(t, OP_FLOAD, 16 + k, 0, 0, 0);
-+      longint taken = 0;
-+      int waited = 0;
-+
++      load = make_op(t, OP_FLOAD, 16 + k, 0, 0, 0);
++      taken = 0;
++      waited = 0;
 +      load.data = {32'h51E6_0000 + 32'(t), 32'(k)};
 +      data[k] = load.data;
 +      drive_op(load, 1'b0);
@@ -615,7 +620,7 @@
    // One process for each run, which keeps each compiled process small
    initial begin
      wait (run_started);
-@@ -2842,6 +3283,15 @@
+@@ -2842,6 +3288,15 @@
      if (test_name == "wbdepth") begin
        test_wbdepth();
        test_bank_order();
@@ -631,7 +636,7 @@
        run_finished = 1'b1;
      end
    end
-@@ -2891,7 +3341,7 @@
+@@ -2891,7 +3346,7 @@
      $display("jelep_fpu_tb: out of reset at edge %0d", edge_count);
  
      if (!(test_name inside {"fma64", "fma32", "divsqrt", "idiv", "mix", "workload", "depchain", "regs",
