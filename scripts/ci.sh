@@ -11,6 +11,15 @@ signoff run signoff/jelep_fpu.toml --only lock,design,bench,mutants,coverage --o
     >build/ci/bench.log 2>&1 &
 bench_pid=$!
 
+# Start each ECO revision's design, bench and mutants on its patched copy
+eco_pids=""
+for revision in eco1 eco2; do
+    echo "ci: $revision design, bench and mutants (log build/ci/$revision.log)"
+    ( make "$revision-rtl" && signoff run signoff/jelep_fpu.toml -D variant="$revision" \
+        --only design,bench,mutants --out "build/signoff/ci_$revision" -j 2 ) >"build/ci/$revision.log" 2>&1 &
+    eco_pids="$eco_pids $revision:$!"
+done
+
 # Run the flow to scan replacement
 echo "ci: flow through scan replacement (log build/ci/flow.log)"
 make scan THREADS="$THREADS" >build/ci/flow.log 2>&1
@@ -50,13 +59,20 @@ fi
 wait "$bench_pid"
 bench_status=$?
 tail -n 40 build/ci/bench.log
+eco_statuses=""
+for entry in $eco_pids; do
+    wait "${entry#*:}"
+    eco_statuses="$eco_statuses ${entry%%:*}:$?"
+    tail -n 12 "build/ci/${entry%%:*}.log"
+done
 
 # Judge
 verdict=0
-for pair in "bench:$bench_status" "flow:$flow_status" "floorplan:$floorplan_status" "early:$early_status"; do
+for pair in "bench:$bench_status" $eco_statuses "flow:$flow_status" "floorplan:$floorplan_status" "early:$early_status"; do
     echo "ci: ${pair%%:*} exit ${pair#*:}"
     [ "${pair#*:}" -eq 0 ] || verdict=1
 done
-grep -q "SIGNOFF FAIL\|SIGNOFF ERROR" build/ci/bench.log build/ci/early.log 2>/dev/null && verdict=1
+grep -q "SIGNOFF FAIL\|SIGNOFF ERROR" build/ci/bench.log build/ci/eco1.log build/ci/eco2.log build/ci/early.log 2>/dev/null \
+    && verdict=1
 if [ "$verdict" -eq 0 ]; then echo "ci: PASS"; else echo "ci: FAIL"; fi
 exit "$verdict"
