@@ -14,9 +14,6 @@ ECO_BENCH_FILES = $(call eco_json,design.json,["bench"]["files"])
 eco_rtl = $(call eco_json,$(ECO_BUILD)/$(1)/design.json,["files"])
 ECO_RUN = THREADS=$(THREADS) openroad -no_init -no_splash -exit -threads $(THREADS)
 
-# The final stage opens the database named in flow/final.tcl's flow_open line
-ECO_FINAL_SOURCE := $(shell sed -n 's/^flow_open \([a-z_]*\).*/\1/p' flow/final.tcl)
-
 # Inputs of each stage of revision $(1)
 eco_inputs_rtl = design.json $(ECO_BASE_RTL) $(ECO_BENCH_FILES) eco/design_json.py eco/$(1)/rtl.patch \
 	$(wildcard eco/$(1)/tb.patch)
@@ -24,10 +21,13 @@ eco_inputs_synth = $(ECO_BUILD)/$(1)/design.json $(call eco_rtl,$(1)) flow/confi
 eco_inputs_change = $(ECO_BASE_DB) $(wildcard $(ECO_BASE_SPEF)) eco/$(1)/eco.tcl eco/helpers.tcl flow/setup.tcl \
 	constraints/func/jelep_fpu.sdc
 eco_inputs_route = $(ECO_BASE_DB) $(ECO_BUILD)/$(1)/$(1).odb eco/routing.tcl flow/setup.tcl
-eco_inputs_final = $(ECO_BUILD)/$(1)/eco.odb flow/setup.tcl flow/final.tcl constraints/func/jelep_fpu.sdc
+eco_inputs_fix = $(ECO_BUILD)/$(1)/eco.odb flow/setup.tcl flow/extract.tcl flow/corners.tcl flow/signoff_view.tcl \
+	flow/fix_setup.tcl flow/fix_shift.tcl flow/shift_hold.tcl flow/fix_route.tcl constraints/func/jelep_fpu.sdc \
+	constraints/shift/jelep_fpu.sdc
+eco_inputs_final = $(ECO_BUILD)/$(1)/fix.odb flow/setup.tcl flow/final.tcl constraints/func/jelep_fpu.sdc
 
 # Hash the inputs of a revision's stage, as flow.mk does
-ECO_HASHES = $(foreach revision,$(ECO_REVISIONS),$(foreach stage,rtl synth change route final,\
+ECO_HASHES = $(foreach revision,$(ECO_REVISIONS),$(foreach stage,rtl synth change route fix final,\
 	$(ECO_BUILD)/$(revision)/$(stage).hash))
 
 $(ECO_HASHES): flow-force
@@ -40,17 +40,19 @@ $(ECO_HASHES): flow-force
 # makes the change, legalizes the new cells and writes REVISION.odb into FLOW_DIR. eco/routing.tcl
 # then compares that database with the base and routes every changed net.
 define ECO_RULES
-.PHONY: $(1) $(1)-rtl $(1)-synth $(1)-route $(1)-report $(1)-scan-shift
+.PHONY: $(1) $(1)-rtl $(1)-synth $(1)-route $(1)-timing-fix $(1)-report $(1)-scan-shift
 $(1): $(ECO_BUILD)/$(1)/final.odb $(ECO_BUILD)/$(1)/final.gds $(ECO_BUILD)/$(1)/views/jelep_fpu_SS.lib \
 	$(ECO_BUILD)/$(1)/views/jelep_fpu_FF.lib
 $(1)-rtl: $(ECO_BUILD)/$(1)/design.json
 $(1)-synth: $(ECO_BUILD)/$(1)/synth.v
 $(1)-route: $(ECO_BUILD)/$(1)/eco.odb
+$(1)-timing-fix: $(ECO_BUILD)/$(1)/fix.odb
 
 $(ECO_BUILD)/$(1)/synth.hash: $(ECO_BUILD)/$(1)/design.json
 $(ECO_BUILD)/$(1)/change.hash: $(ECO_BASE_DB)
 $(ECO_BUILD)/$(1)/route.hash: $(ECO_BUILD)/$(1)/$(1).odb
-$(ECO_BUILD)/$(1)/final.hash: $(ECO_BUILD)/$(1)/eco.odb
+$(ECO_BUILD)/$(1)/fix.hash: $(ECO_BUILD)/$(1)/eco.odb
+$(ECO_BUILD)/$(1)/final.hash: $(ECO_BUILD)/$(1)/fix.odb
 
 # Patch a copy of the RTL, and of the bench where the revision has a bench patch
 $(ECO_BUILD)/$(1)/design.json: $(ECO_BUILD)/$(1)/rtl.hash
@@ -105,10 +107,28 @@ $(1)-report:
 	    $(ECO_RUN) -log $(ECO_BUILD)/$(1)/eco_timing_$$$${view%:*}_$$$${view#*:}.log eco/report.tcl || exit 1; \
 	done || echo "eco: WARNING, the $(1) timing report failed, see $(ECO_BUILD)/$(1)/eco_timing_*.log"
 
+# Fix the last setup and hold misses with the base's timing-fix stage
+# Rerouting the changed nets moves the wires of their neighbours as well, and the base closes setup at
+# SS with little to spare, so the revision's routed database gets the same sizing, hold repair and
+# incremental route as the base's. Those scripts read route.odb and route.spef and write fix.odb.
+$(ECO_BUILD)/$(1)/fix.odb: $(ECO_BUILD)/$(1)/fix.hash
+	rm -f $(ECO_BUILD)/$(1)/fix.odb $(ECO_BUILD)/$(1)/route.odb $(ECO_BUILD)/$(1)/fix_access_nets.txt
+	ln -s eco.odb $(ECO_BUILD)/$(1)/route.odb
+	EXTRACT_STAGE=route FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) $(ECO_RUN) -log $(ECO_BUILD)/$(1)/route_extract.log \
+	    flow/extract.tcl
+	FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) $(ECO_RUN) -log $(ECO_BUILD)/$(1)/fix_setup.log flow/fix_setup.tcl
+	FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) $(ECO_RUN) -log $(ECO_BUILD)/$(1)/fix_shift.log flow/fix_shift.tcl
+	for attempt in 1 2; do \
+	    echo "eco: routing the $(1) timing fix, attempt $$$$attempt"; \
+	    FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) $(ECO_RUN) -log $(ECO_BUILD)/$(1)/fix_route_$$$$attempt.log \
+	        flow/fix_route.tcl; \
+	    status=$$$$?; \
+	    [ $$$$status -eq 3 ] || break; \
+	done; \
+	test $$$$status -eq 0
+
 # Write the final database, netlist and views with the base's final stage
 $(ECO_BUILD)/$(1)/final.odb: $(ECO_BUILD)/$(1)/final.hash
-	test -n "$(ECO_FINAL_SOURCE)"
-	if [ "$(ECO_FINAL_SOURCE)" != eco ]; then ln -sf eco.odb $(ECO_BUILD)/$(1)/$(ECO_FINAL_SOURCE).odb; fi
 	FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) $(ECO_RUN) -log $(ECO_BUILD)/$(1)/final.log flow/final.tcl
 
 $(ECO_BUILD)/$(1)/views/jelep_fpu_%.lib: $(ECO_BUILD)/$(1)/final.odb flow/timing_model.tcl
