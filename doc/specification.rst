@@ -1200,9 +1200,15 @@ these steps in ``build/eco2``.
      - ``eco/routing.tcl`` compares the changed database with the base, routes
        every net whose pins changed, globally and then in detail, and fills
        the rows
+   * - Timing fix
+     - The base's post-route timing fix on the revision's routed database:
+       sizing for setup at SS, hold repair at FF in both modes, and an
+       incremental route of the changed cells' nets. Rerouting moves the
+       wires of neighbouring nets too, and the base closes setup at SS with
+       little to spare (eco1 read -20.8 ps on bank 2's write data before it)
    * - Final
-     - The base's final stage and Liberty views, run on the revision's
-       database
+     - The base's final stage, Liberty views and hand-off views, run on the
+       revision's database
 
 A new register joins the clock leaf and the scan chain of the nearest base
 register of the same clock. It takes that register's leaf, scan enable and
