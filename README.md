@@ -110,10 +110,10 @@ Icarus Verilog (the four-state and scan checks), Python 3 and ImageMagick
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command: lock, design, bench, mutants and coverage, the flow through global placement, the floorplan check and the early sign-off run (about 15 minutes on 8 threads) |
+| `make ci` | the test command: lock, design, bench, mutants and coverage, each ECO revision's design, bench and mutants, the flow through global placement, the floorplan check and the early sign-off run (about 11 minutes on 8 threads) |
 | `make place` | synthesis, floorplan, power grid, scan, global placement and placement into `build/flow/` |
 | `make cts`, `make route`, `make timing-fix` | the clock tree with the scan chains in clock-tree order, routing with fill, and the post-route timing fix on the extracted routed database |
-| `make final` | the final database, GDS and hand-off views (`build/flow/final.gds`, `final.v`, `views/jelep_fpu.lef`, `.spef`, `.sdc`, `jelep_fpu_SS.lib`, `jelep_fpu_FF.lib`) |
+| `make final`, `make views` | the final database and GDS, then the hand-off views in `build/flow/views/`: GDS, LEF with the keep-out open, netlist, Liberty at SS and FF (one session a corner, no driving cell on the clock), SPEF for SS and FF (one extraction, since the kit has one rule set) and SDC for `func` and `shift` |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` and the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make bench`, `make coverage`, `make mutants` | the testbench runs, coverage and mutants under `signoff` |
 | `make test-wbdepth` | the writeback-race run at depths 2, 4 and 6 |
@@ -124,7 +124,8 @@ Icarus Verilog (the four-state and scan checks), Python 3 and ImageMagick
 | `make cell-count` | standard cells of the final database against the planned 59,500 |
 | `make unit-cells` | trial synthesis with every module kept, and the cells of each unit |
 | `make picture-units` | draw a placed database by unit (`UNITS_DB`, route by default) and report where each unit lies |
-| `make eco1`, `make eco2` | an ECO revision on the base's final database: patched RTL, its synthesis, the change, routing of the changed nets, final database and views in `build/eco1/` or `build/eco2/` (`ECO_BASE_DB` names another start) |
+| `make eco1`, `make eco2` | an ECO revision on the base's final database: patched RTL, the change, routing of the changed nets, the base's timing fix, final database and GDS in `build/eco1/` or `build/eco2/` (`ECO_BASE_DB` names another start) |
+| `make eco1-synth`, `make eco1-views` | the patched RTL's synthesis, the reference of the equivalence proof, and the revision's hand-off views (`eco2` alike) |
 | `make eco2-report`, `make eco2-scan-shift` | the revision's new cells' slack and clock-leaf skew, and the shift simulation on its final database |
 | `make power-sources`, `make early-ir` | write the IR-drop feed points, estimate the drop on the placed block |
 
