@@ -11,8 +11,11 @@ gds = "$eco_build/eco1/final.gds"
 [frozen]
 start = "$flow_dir/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_83867_"]
-reason = "the head-gate enable driver _83867_ is upsized to NAND2x2 in place, and the larger cell is legalized one row up because its neighbours fill the old row"
+except = [
+    "_83867_", "_69035_", "_69046_", "_69072_", "_69834_", "_69836_", "_83412_", "place7826", "fanout11248",
+    "fanout11559"
+]
+reason = "each is a resized cell that legalization shifted to fit, the head-gate enable driver _83867_ upsized by the change and the nine others by the timing fix's setup sizing at SS; no cell moves without a new size"
 
 # added and moved cells, at most 3% of the base's standard cells
 [[goal]]
