@@ -245,7 +245,12 @@ on the netlists (R1 to R4, R7, R9, R10, R12, R14), its trial synthesis
 record (R11), and its layout checks and clock report (R5, R6, R8), with the
 wakeup-select loop at +100.4 ps at SS, the macro clock lead 62.1 to 86.9 ps
 at FF and the IR drop at 1.54%. R13 is covered by the ``eco1`` bench, which
-runs on the ``eco1`` revision's patched RTL and not in signoff-3.
+runs on the ``eco1`` revision's patched RTL and not in signoff-3. Run
+eco1-2, the revision built on signoff-3's final database, carries the
+``eco1`` timing run of R5 (the loop at +63.4 ps after routing and +87.9 ps
+on the final database, against +100.4 ps in the base) and passes the
+``eco1`` bench in sign-off (R13). The back-pressure bit of R1 is checked by
+the ``eco2`` bench in run eco2-1.
 
 Weaknesses found during closure
 -------------------------------
