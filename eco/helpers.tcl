@@ -77,18 +77,20 @@ proc eco_flop_output {register} {
 }
 
 # Return the net of an input port behind its port buffer
+# Repair may have resized the port buffer or put a hold cell in its place, so any single buffer or
+# delay cell on the port net counts. New logic must never sit on the port net itself.
 proc eco_input {port} {
     global block revision
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         error "$revision: no input port $port"
     }
-    set net [$bterm getNet]
-    set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} {
-        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    set loads [[$bterm getNet] getITerms]
+    set first [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+    if {$first eq "NULL" || ![regexp {^(BUF|HB)} [[$first getMaster] getName]]} {
+        error "$revision: input port $port does not drive a single buffer"
     }
-    return $net
+    return [[$first findITerm Y] getNet]
 }
 
 # Return the net that an output port's buffer takes

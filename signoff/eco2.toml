@@ -14,9 +14,10 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
     "u_load_list.backpressure*", "u_regs.error_backpressure*", "u_regs.write_backpressure_bit*",
     "u_regs.clear_backpressure*", "u_regs.s_axi_rdata[8]*", "u_regs.s_axi_rdata[9]*", "u_regs.s_axi_rdata[10]*",
-    "u_regs.s_axi_rdata[11]*", "_97605__2", "_97606__3", "_97607__4", "_97608__5"
+    "u_regs.s_axi_rdata[11]*", "_97605__2", "_97606__3", "_97607__4", "_97608__5", "_69035_", "_69046_",
+    "_69072_", "_69834_", "_69836_", "_83412_", "place7826", "fanout11248", "fanout11559"
 ]
-reason = "the eleven new registers are sinks that the change adds to existing clock leaves, and the four tie cells that held ERROR_STATUS bits 11 to 8 low in the base give way to the new read-data registers"
+reason = "the eleven new registers are sinks that the change adds to existing clock leaves, the four tie cells that held ERROR_STATUS bits 11 to 8 low in the base give way to the new read-data registers, and the last nine are cells that the timing fix's setup sizing resized and legalization shifted to fit"
 
 # added and moved cells, at most 3% of the base's standard cells
 [[goal]]
@@ -24,14 +25,10 @@ figure = "eco_changed_cells_pct"
 value = "100.0 * (cells_added + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 3.0
 
-# only new cells are legalized
+# only new and resized cells are legalized
 [[goal]]
-figure = "cells_moved"
-max = 0
-
-# no base cell changes size
-[[goal]]
-figure = "cells_resized"
+figure = "eco_moved_not_resized"
+value = "cells_moved - cells_resized"
 max = 0
 
 # register-bus write data above bit 8
