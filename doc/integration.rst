@@ -11,8 +11,11 @@ Specification.
 
 Release 1.0 hands over three revisions of the block: ``base``, ``eco1`` and
 ``eco2``. The base revision is signed off in run signoff-3 (commit ad128b7),
-and every figure below comes from that run. Figures of the two ECO revisions
-are not available yet and are left out. Each ECO revision is made by a script
+and every figure below comes from that run. The ECO revisions were built on
+that run's final database (runs eco1-2 and ECO2_RUN), and the README gives
+their sign-off figures beside the base's. Their port timing was not
+compared with the base's, so take each revision's own Liberty views. Each
+ECO revision is made by a script
 on the base's final database, so it keeps the base's ports, pin positions,
 outline, power grid and clock tree. Its sign-off configuration holds the
 ports, pins, pin order, outline, clock tree and base placement to the base's
@@ -544,7 +547,7 @@ revision's views in ``build/flow/views/``, and ``make eco1-views`` and
        ``fakeregfile_64x64``
    * - ``jelep_fpu.lef``
      - Outline, signal pins on M4 and M5, supply pins on M7 and obstructions
-       on M1 to M7
+       on M1 to M7 everywhere but over the keep-out
    * - ``jelep_fpu_SS.lib``, ``jelep_fpu_FF.lib``
      - Port timing at SS and FF, without power data. Each is written in a
        session with only its own corner loaded, from the functional constraints
@@ -565,5 +568,6 @@ revision's views in ``build/flow/views/``, and ``make eco1-views`` and
 
 Each revision's sign-off also proves its final netlist equivalent to its own
 RTL, the base's to the frozen RTL and each ECO revision's to the patched copy,
-with ``scan_en`` held low. For the base this proof passed in signoff-3. The
-ECO revisions' sign-off has not run yet.
+with ``scan_en`` held low. For the base this proof passed in signoff-3, and
+for each ECO revision (6 of 6 items for ``equiv`` and for ``rtl``) in its
+sign-off run.

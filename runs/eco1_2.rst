@@ -62,9 +62,14 @@ cells to resized ones.
 Results
 -------
 
-Sign-off of the revision (``signoff run signoff/jelep_fpu.toml -D
-variant=eco1``) passed every check but ``frozen`` before the ``except``
-entries, and the release run after them is in the table of runs.
+The first sign-off run of the revision (``signoff run signoff/jelep_fpu.toml
+-D variant=eco1 --record``) passed every check but ``frozen``. With the
+``except`` entries in place, the release run gave::
+
+    SIGNOFF PASS jelep_fpu-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The base's own release run on the same build, with the same checkout,
+gave SIGNOFF PASS for ``jelep_fpu-base`` with 29 checks.
 
 .. list-table::
    :header-rows: 1

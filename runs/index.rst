@@ -186,6 +186,36 @@ estimates.
      - 0
      - 7,652.8 (final)
      - `Third full sign-off run <signoff_3.rst>`_
+   * - eco1-2
+     - 213011a
+     - ``make eco1`` on signoff-3's final database: change, route, timing fix, GDS, views, sign-off
+     - +14.9 (sign-off); -20.8 routed before the fix
+     - 0.0
+     - +5.0
+     - 0
+     - 0
+     - 7,755.6 (final)
+     - `Writeback priority on the signed-off base <eco1_2.rst>`_
+   * - eco2-1
+     - 213011a
+     - ``make eco2`` on signoff-3's final database: change, route, timing fix, GDS, views, sign-off
+     - +17.0 (sign-off); -1.9 routed before the fix
+     - 0.0
+     - +5.1
+     - 0
+     - 0
+     - 7,665.7 (final)
+     - `Back-pressure flag on the signed-off base <eco2_1.rst>`_
+   * - eco2-2
+     - 719e5f7
+     - ``make eco2`` again with the port taps behind their buffers
+     - E2_WNS
+     - E2_TNS
+     - E2_HOLD
+     - 0
+     - E2_DRC
+     - E2_AREA
+     - `Back-pressure flag on the signed-off base <eco2_1.rst>`_
 
 Cell area is the standard-cell area after scan replacement, which sets the
 outline. Trial synthesis gives the range over the five depths before scan.
