@@ -12,7 +12,7 @@ Specification.
 Release 1.0 hands over three revisions of the block: ``base``, ``eco1`` and
 ``eco2``. The base revision is signed off in run signoff-3 (commit ad128b7),
 and every figure below comes from that run. The ECO revisions were built on
-that run's final database (runs eco1-2 and ECO2_RUN), and the README gives
+that run's final database (runs eco1-2 and eco2-2), and the README gives
 their sign-off figures beside the base's. Their port timing was not
 compared with the base's, so take each revision's own Liberty views. Each
 ECO revision is made by a script

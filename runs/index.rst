@@ -209,12 +209,12 @@ estimates.
    * - eco2-2
      - 719e5f7
      - ``make eco2`` again with the port taps behind their buffers
-     - E2_WNS
-     - E2_TNS
-     - E2_HOLD
+     - +18.6 (sign-off)
+     - 0.0
+     - +5.2
      - 0
-     - E2_DRC
-     - E2_AREA
+     - 0
+     - 7,665.7 (final)
      - `Back-pressure flag on the signed-off base <eco2_1.rst>`_
 
 Cell area is the standard-cell area after scan replacement, which sets the

@@ -27,12 +27,15 @@ but the design is not yet signed off as the requirements define it, by one
 - **eco1** (writeback priority) and **eco2** (back-pressure flag) were
   each built by `make eco1` and `make eco2` on signoff-3's final database,
   in the build folder of that run, with the scripts of this repository
-  (runs eco1-2 and ECO2_RUN). eco1's first sign-off run failed only on the frozen
+  (runs eco1-2 and eco2-2). eco1's first sign-off run failed only on the frozen
   placement, where ten resized cells had moved by under 1 um. With them
   listed, its release run gave SIGNOFF PASS with 30 checks, the frozen
-  table and the 3% goal among them. ECO2_STATUS
-- `signoff run --release` passed on RELEASE_LIST with `signoff/pending`
-  empty.
+  table and the 3% goal among them. eco2's first run (eco2-1)
+  failed on port buffering, the frozen placement and two of its own goals.
+  After the fix of commit 719e5f7 the rebuilt revision (eco2-2) gave
+  SIGNOFF PASS with 29 checks.
+- `signoff run --release` passed on base (29 checks) and eco1 (30 checks)
+  on that build, with `signoff/pending` empty. It was not run on eco2.
 - **Not done:** the one clean `make signoff` of all three revisions. The
   base takes 3 h 53 min and each ECO revision about 1 h 40 min more, with
   two detailed routes of 38 to 62 minutes each, about 7.5 h in all, and the
@@ -49,8 +52,8 @@ revisions change the RTL only through the patches in `eco/`.
 ## Targets and results
 
 Each column is one revision: base from run signoff-3 (commit ad128b7),
-eco1 from run eco1-2 and eco2 from run ECO2_RUN (scripts of commit
-ECO_COMMIT). Timing is `signoff`'s, on parasitics that it extracts from the
+eco1 from run eco1-2 and eco2 from run eco2-2 (scripts of commit
+719e5f7). Timing is `signoff`'s, on parasitics that it extracts from the
 final layout, with 5% derates and the register file's typical-only Liberty
 derated by 10%, so every figure on a path through the macros is an
 estimate. Loop and macro-lead figures come from the project's clock report
@@ -58,32 +61,32 @@ on the final database, as `make signoff` runs it.
 
 | Target | Required | base | eco1 | eco2 |
 | --- | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C), setup in func | 1.111 ns, slack >= 0 | +0.07 ps | +14.9 ps | E_SETUP_SS |
-| Setup at TT and FF, func | >= 0 | +155.4, +233.2 ps | +165.3, +230.7 ps | E_SETUP_TTFF |
-| Setup at SS, shift | >= 0 | +744.5 ps | +744.7 ps | E_SETUP_SHIFT |
-| Hold at SS, TT and FF, func | >= 0 | +9.7, +11.2, +5.2 ps | +9.2, +11.8, +5.0 ps | E_HOLD_FUNC |
-| Hold at SS, TT and FF, shift | >= 0 | +9.8, +11.2, +5.2 ps | +11.0, +11.7, +5.0 ps | E_HOLD_SHIFT |
-| Wakeup-select loop at SS | >= +50 ps in the base, positive in eco1 | +100.4 ps | +87.9 ps | E_LOOP |
-| Macro clock lead (R8) | 45 ps at FF to 200 ps at SS | 62.1 to 86.9 ps at FF, 115.6 to 139.0 ps at SS | 62.0 to 87.1, 115.6 to 139.3 ps | E_LEAD |
-| Register clock skew, mean latency at SS | | 52.7 ps, 302.3 ps | 54.3 ps, 303.0 ps | E_SKEW |
-| Clock slew at TT | <= 60 ps | 49.9 ps | 50.0 ps | E_SLEW |
-| Port skew | within 30 ps of the mean | 28.5 ps | 28.3 ps | E_PORTSKEW |
-| Independent FMAs, eight threads | >= 875 per 1000 cycles | 970 | 970 | E_FMA |
-| Dependent FMA interval | <= 11 cycles | 8; 9 with a load return swept against each wakeup (R14) | 8 | E_INTERVAL |
-| RTL coverage | >= 90% of lines and branches | 100.0%, 99.7% | 99.9%, 99.5% | E_COVERAGE |
-| Mutants caught | 26 of 30, 14 of 20 control | 100%, 95% (1 survivor) | 100%, 100% on the changed modules | E_MUTANTS |
-| Equivalence | `equiv` and `rtl` against the revision's RTL | 6 of 6, 6 of 6 | 6 of 6, 6 of 6 (patched RTL) | E_EQUIV |
-| Cells | 59,500 in the layout, within 5% | 53,526 synthesized, 59,548 placed | 55,763 synthesized, 60,393 placed | E_CELLS |
-| ECO cells added and moved | <= 3% of the base's 59,548 | | 845 added, 10 moved (resized), 1.44% | E_ECOCELLS |
-| Scan | 16 chains within 10%, shift passes | 16 of 383 | 16 of 383 | E_SCAN |
-| SLVT share | <= 35% of cells | 14.9% | 14.8% | E_SLVT |
+| Core clock at SS (0.63 V, 100 C), setup in func | 1.111 ns, slack >= 0 | +0.07 ps | +14.9 ps | +18.6 ps |
+| Setup at TT and FF, func | >= 0 | +155.4, +233.2 ps | +165.3, +230.7 ps | +158.2, +224.9 ps |
+| Setup at SS, shift | >= 0 | +744.5 ps | +744.7 ps | +742.1 ps |
+| Hold at SS, TT and FF, func | >= 0 | +9.7, +11.2, +5.2 ps | +9.2, +11.8, +5.0 ps | +9.3, +11.0, +5.2 ps |
+| Hold at SS, TT and FF, shift | >= 0 | +9.8, +11.2, +5.2 ps | +11.0, +11.7, +5.0 ps | +7.8, +11.2, +5.2 ps |
+| Wakeup-select loop at SS | >= +50 ps in the base, positive in eco1 | +100.4 ps | +87.9 ps | +99.4 ps |
+| Macro clock lead (R8) | 45 ps at FF to 200 ps at SS | 62.1 to 86.9 ps at FF, 115.6 to 139.0 ps at SS | 62.0 to 87.1, 115.6 to 139.3 ps | 62.6 to 87.4, 116.2 to 139.7 |
+| Register clock skew, mean latency at SS | | 52.7 ps, 302.3 ps | 54.3 ps, 303.0 ps | 52.8 ps, 302.9 ps |
+| Clock slew at TT | <= 60 ps | 49.9 ps | 50.0 ps | 49.9 ps |
+| Port skew | within 30 ps of the mean | 28.5 ps | 28.3 ps | 28.3 ps |
+| Independent FMAs, eight threads | >= 875 per 1000 cycles | 970 | 970 | 970 |
+| Dependent FMA interval | <= 11 cycles | 8; 9 with a load return swept against each wakeup (R14) | 8 | 8 |
+| RTL coverage | >= 90% of lines and branches | 100.0%, 99.7% | 99.9%, 99.5% | 99.9%, 99.5% |
+| Mutants caught | 26 of 30, 14 of 20 control | 100%, 95% (1 survivor) | 100%, 100% on the changed modules | 97%, 95% on the changed modules (2 clock-gate survivors, listed) |
+| Equivalence | `equiv` and `rtl` against the revision's RTL | 6 of 6, 6 of 6 | 6 of 6, 6 of 6 (patched RTL) | see sign-off |
+| Cells | 59,500 in the layout, within 5% | 53,526 synthesized, 59,548 placed | 55,763 synthesized, 60,393 placed | 55,328 synthesized, 59,646 placed |
+| ECO cells added and moved | <= 3% of the base's 59,548 | | 845 added, 10 moved (resized), 1.44% | 102 added, 4 removed, 9 moved (resized), 0.19% |
+| Scan | 16 chains within 10%, shift passes | 16 of 383 | 16 of 383 | 16 of 383 to 389, shift passes |
+| SLVT share | <= 35% of cells | 14.9% | 14.8% | 14.9% |
 | Outline | about 3:2, fixed at freeze | 198.396 x 132.300 um, 26,248 um2 | same, frozen | same, frozen |
-| Utilization | 46% at start | 46.0% at floorplan, 48.6% final | 49.1% final | E_UTIL |
+| Utilization | 46% at start | 46.0% at floorplan, 48.6% final | 49.1% final | 48.7% final |
 | Keep-out | about 6% at the northeast corner, no cells, no M1 to M7 | 39.69 um, 6.00%, empty | same, empty | same, empty |
-| Static IR drop | <= 2.5% per rail | 1.54% (estimate) | 1.54% (estimate) | E_IR |
-| Power | | 99.8 mW, 79.8 mW in macros (estimate) | 99.9 mW (estimate) | E_POWER |
-| Routing, DRC, LVS | clean | 513,207 um, 0 markers, DRC and LVS pass | 525,522 um, DRC and LVS pass | E_ROUTE |
-| Sign-off | SIGNOFF PASS | PASS (signoff-3, second run; release run) | PASS (eco1-2, release run) | ECO2_VERDICT |
+| Static IR drop | <= 2.5% per rail | 1.54% (estimate) | 1.54% (estimate) | 1.54% (estimate) |
+| Power | | 99.8 mW, 79.8 mW in macros (estimate) | 99.9 mW (estimate) | 99.8 mW (estimate) |
+| Routing, DRC, LVS | clean | 513,207 um, 0 markers, DRC and LVS pass | 525,522 um, DRC and LVS pass | 514,715 um, DRC 0 violations |
+| Sign-off | SIGNOFF PASS | PASS (signoff-3, second run; release run) | PASS (eco1-2, release run) | PASS (eco2-2) |
 
 The cell figure of about 50,000 was the requirement's estimate. A trial
 synthesis by unit found the FMA, the divider, the select and the queues
