@@ -67,7 +67,7 @@ on the final database, as `make signoff` runs it.
 | Hold at SS, TT and FF, func | >= 0 | +9.7, +11.2, +5.2 ps | +9.2, +11.8, +5.0 ps | +9.3, +11.0, +5.2 ps |
 | Hold at SS, TT and FF, shift | >= 0 | +9.8, +11.2, +5.2 ps | +11.0, +11.7, +5.0 ps | +7.8, +11.2, +5.2 ps |
 | Wakeup-select loop at SS | >= +50 ps in the base, positive in eco1 | +100.4 ps | +87.9 ps | +99.4 ps |
-| Macro clock lead (R8) | 45 ps at FF to 200 ps at SS | 62.1 to 86.9 ps at FF, 115.6 to 139.0 ps at SS | 62.0 to 87.1, 115.6 to 139.3 ps | 62.6 to 87.4, 116.2 to 139.7 |
+| Macro clock lead (R8) | 45 ps at FF to 200 ps at SS | 62.1 to 86.9 ps at FF, 115.6 to 139.0 ps at SS | 62.0 to 87.1, 115.6 to 139.3 ps | 62.6 to 87.4, 116.2 to 139.7 ps |
 | Register clock skew, mean latency at SS | | 52.7 ps, 302.3 ps | 54.3 ps, 303.0 ps | 52.8 ps, 302.9 ps |
 | Clock slew at TT | <= 60 ps | 49.9 ps | 50.0 ps | 49.9 ps |
 | Port skew | within 30 ps of the mean | 28.5 ps | 28.3 ps | 28.3 ps |
@@ -75,17 +75,17 @@ on the final database, as `make signoff` runs it.
 | Dependent FMA interval | <= 11 cycles | 8; 9 with a load return swept against each wakeup (R14) | 8 | 8 |
 | RTL coverage | >= 90% of lines and branches | 100.0%, 99.7% | 99.9%, 99.5% | 99.9%, 99.5% |
 | Mutants caught | 26 of 30, 14 of 20 control | 100%, 95% (1 survivor) | 100%, 100% on the changed modules | 97%, 95% on the changed modules (2 clock-gate survivors, listed) |
-| Equivalence | `equiv` and `rtl` against the revision's RTL | 6 of 6, 6 of 6 | 6 of 6, 6 of 6 (patched RTL) | see sign-off |
+| Equivalence | `equiv` and `rtl` against the revision's RTL | 6 of 6, 6 of 6 | 6 of 6, 6 of 6 (patched RTL) | 6 of 6, 6 of 6 (patched RTL) |
 | Cells | 59,500 in the layout, within 5% | 53,526 synthesized, 59,548 placed | 55,763 synthesized, 60,393 placed | 55,328 synthesized, 59,646 placed |
 | ECO cells added and moved | <= 3% of the base's 59,548 | | 845 added, 10 moved (resized), 1.44% | 102 added, 4 removed, 9 moved (resized), 0.19% |
-| Scan | 16 chains within 10%, shift passes | 16 of 383 | 16 of 383 | 16 of 383 to 389, shift passes |
+| Scan | 16 chains within 10%, shift passes | 16 of 383 | 16 of 383 | 16 of 383 to 389 |
 | SLVT share | <= 35% of cells | 14.9% | 14.8% | 14.9% |
 | Outline | about 3:2, fixed at freeze | 198.396 x 132.300 um, 26,248 um2 | same, frozen | same, frozen |
 | Utilization | 46% at start | 46.0% at floorplan, 48.6% final | 49.1% final | 48.7% final |
 | Keep-out | about 6% at the northeast corner, no cells, no M1 to M7 | 39.69 um, 6.00%, empty | same, empty | same, empty |
 | Static IR drop | <= 2.5% per rail | 1.54% (estimate) | 1.54% (estimate) | 1.54% (estimate) |
 | Power | | 99.8 mW, 79.8 mW in macros (estimate) | 99.9 mW (estimate) | 99.8 mW (estimate) |
-| Routing, DRC, LVS | clean | 513,207 um, 0 markers, DRC and LVS pass | 525,522 um, DRC and LVS pass | 514,715 um, DRC 0 violations |
+| Routing, DRC, LVS | clean | 513,207 um, 0 markers, DRC and LVS pass | 525,522 um, DRC and LVS pass | 514,715 um, DRC and LVS pass |
 | Sign-off | SIGNOFF PASS | PASS (signoff-3, second run; release run) | PASS (eco1-2, release run) | PASS (eco2-2) |
 
 The cell figure of about 50,000 was the requirement's estimate. A trial
