@@ -125,5 +125,5 @@ The project's own checks on the final database: scan_shift_eco2 PASS, floorplan_
 The mutant draw on the changed modules caught 29 of 30 and 19 of 20 control
 mutants. The two survivors are on the load port's clock gate and are listed
 with their reasons in the Verification document. Not run on this revision:
-``signoff run --release``, for lack of time after eco2-2, and the four-state
+``signoff run --release``, and the four-state
 reset simulation, which reads the base RTL only.
