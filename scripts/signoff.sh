@@ -9,8 +9,13 @@ SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}
 SUMMARY=build/signoff_summary.txt
 mkdir -p build/checks
 start=$(date +%s)
-: >"$SUMMARY"
-: >build/checks/stage_times.txt
+
+# Start a new section of the summary
+# A run that was stopped is resumed by the same command in the same checkout. Finished stages are
+# kept, because each stage is rebuilt only when the content of its inputs changes, so the summary
+# and the stage times keep every section.
+header="run $(date -u +%Y-%m-%dT%H:%M:%SZ) commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
+echo "$header" | tee -a "$SUMMARY" >>build/checks/stage_times.txt
 
 # Record one step's result
 record() {
@@ -19,7 +24,7 @@ record() {
 
 # Build to GDS, one stage at a time
 echo "signoff: building through GDS (log build/checks/build.log)"
-: >build/checks/build.log
+echo "$header" >>build/checks/build.log
 build_status=0
 for stage in synth floorplan pdn scan gpl place cts route timing-fix final; do
     stage_start=$(date +%s)
@@ -80,7 +85,8 @@ verdicts=()
 for revision in eco1 eco2; do
     echo "signoff: building $revision (log build/checks/build_$revision.log)"
     stage_start=$(date +%s)
-    if make "$revision" "$revision-synth" "$revision-views" THREADS="$THREADS" >"build/checks/build_$revision.log" 2>&1; then
+    echo "$header" >>"build/checks/build_$revision.log"
+    if make "$revision" "$revision-synth" "$revision-views" THREADS="$THREADS" >>"build/checks/build_$revision.log" 2>&1; then
         record "build_$revision" PASS
     else
         record "build_$revision" FAIL
@@ -114,7 +120,7 @@ for entry in "${verdicts[@]}"; do
     echo "signoff: ${entry%%:*} ${entry#*:}"
     [ "${entry#*:}" = "SIGNOFF PASS" ] || failed=1
 done
-if [ "$failed" -eq 0 ] && ! grep -q ' FAIL ' "$SUMMARY"; then
+if [ "$failed" -eq 0 ] && ! sed -n "/^$header\$/,\$p" "$SUMMARY" | grep -q ' FAIL '; then
     echo "signoff: PASS"
     exit 0
 fi
