@@ -13,6 +13,10 @@ ECO_BASE_RTL = $(call eco_json,design.json,["files"])
 ECO_BENCH_FILES = $(call eco_json,design.json,["bench"]["files"])
 eco_rtl = $(call eco_json,$(ECO_BUILD)/$(1)/design.json,["files"])
 ECO_RUN = THREADS=$(THREADS) openroad -no_init -no_splash -exit -threads $(THREADS)
+# A detailed route of this block takes about 22 GB, so two revisions built at once on a 47 GB machine
+# take turns: a session that routes in detail holds a lock in the build folder while it runs.
+ECO_ROUTE_RUN = flock $(abspath $(ECO_BUILD))/detailed_route.lock env THREADS=$(THREADS) \
+	openroad -no_init -no_splash -exit -threads $(THREADS)
 
 # Inputs of each stage of revision $(1)
 eco_inputs_rtl = design.json $(ECO_BASE_RTL) $(ECO_BENCH_FILES) eco/design_json.py eco/$(1)/rtl.patch \
@@ -32,8 +36,10 @@ ECO_HASHES = $(foreach revision,$(ECO_REVISIONS),$(foreach stage,rtl synth chang
 
 $(ECO_HASHES): flow-force
 	@mkdir -p $(@D)
-	@sha256sum $(call eco_inputs_$(basename $(notdir $@)),$(notdir $(@D))) > $@.new || { rm -f $@.new; false; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs of $(notdir $(@D)) $(basename $(notdir $@)) changed"; fi
+	@new=$@.new.$$$$; sha256sum $(call eco_inputs_$(basename $(notdir $@)),$(notdir $(@D))) > $$new || \
+	    { rm -f $$new; false; }; \
+	if cmp -s $$new $@; then rm $$new; \
+	else mv -f $$new $@; echo "eco: inputs of $(notdir $(@D)) $(basename $(notdir $@)) changed"; fi
 
 # Stages of one revision
 # eco/REVISION/eco.tcl is a session of its own: it reads ECO_DB, and ECO_SPEF if it times anything,
@@ -88,7 +94,7 @@ $(ECO_BUILD)/$(1)/eco.odb: $(ECO_BUILD)/$(1)/route.hash
 	rm -f $(ECO_BUILD)/$(1)/eco_access_nets.txt
 	for attempt in 1 2 3 4 5; do \
 	    ECO_REVISION=$(1) ECO_DB=$(abspath $(ECO_BASE_DB)) FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) \
-	        $(ECO_RUN) -log $(ECO_BUILD)/$(1)/eco_$$$$attempt.log eco/routing.tcl; \
+	        $(ECO_ROUTE_RUN) -log $(ECO_BUILD)/$(1)/eco_$$$$attempt.log eco/routing.tcl; \
 	    status=$$$$?; \
 	    [ $$$$status -eq 3 ] || break; \
 	done; \
@@ -120,7 +126,7 @@ $(ECO_BUILD)/$(1)/fix.odb: $(ECO_BUILD)/$(1)/fix.hash
 	FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) $(ECO_RUN) -log $(ECO_BUILD)/$(1)/fix_shift.log flow/fix_shift.tcl
 	for attempt in 1 2; do \
 	    echo "eco: routing the $(1) timing fix, attempt $$$$attempt"; \
-	    FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) $(ECO_RUN) -log $(ECO_BUILD)/$(1)/fix_route_$$$$attempt.log \
+	    FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) $(ECO_ROUTE_RUN) -log $(ECO_BUILD)/$(1)/fix_route_$$$$attempt.log \
 	        flow/fix_route.tcl; \
 	    status=$$$$?; \
 	    [ $$$$status -eq 3 ] || break; \

@@ -43,10 +43,12 @@ final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/views/jelep_fpu_S
 # Hash the inputs
 # The stamp is rewritten only when the hash changes, so a stage reruns on a change of content, never
 # on a touched file alone.
+# Each make writes its own temporary file, since the ECO revisions are built by two makes at once and
+# both hash the base's stages.
 $(FLOW_DIR)/%.hash: flow-force
 	@mkdir -p $(@D)
-	@sha256sum $(FLOW_INPUTS_$*) > $@.new || { rm -f $@.new; false; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $* changed"; fi
+	@new=$@.new.$$$$; sha256sum $(FLOW_INPUTS_$*) > $$new || { rm -f $$new; false; }; \
+	if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; echo "flow: inputs of $* changed"; fi
 
 flow-force: ;
 
@@ -54,8 +56,10 @@ flow-force: ;
 # Synthesis reads only this list from the file, so a change to the bench's part leaves the netlist alone.
 $(FLOW_DIR)/synth_files.txt: flow-force
 	@mkdir -p $(@D)
-	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; \
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) > $$new || \
+	    { rm -f $$new; false; }; \
+	if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
 
 # Build each stage's database before hashing it
 $(FLOW_DIR)/synth.hash: $(FLOW_DIR)/synth_files.txt

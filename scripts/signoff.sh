@@ -77,32 +77,44 @@ revision_checks() {
     run_check "cell_count_$revision" env CELL_COUNT_DB="$dir/final.odb" \
         openroad -no_init -no_splash -exit -threads 1 scripts/cell_count.tcl
 }
-run_check xcheck make xcheck
-revision_checks base build/flow
 
 # Build each ECO revision from the base's final database, then sign it off
-verdicts=()
-for revision in eco1 eco2; do
+# The two revisions are built side by side, each by a make of its own with THREADS threads, while
+# the base's own checks run beside them. Their detailed routes take turns (eco/eco.mk).
+build_revision() {
+    local revision=$1
     echo "signoff: building $revision (log build/checks/build_$revision.log)"
-    stage_start=$(date +%s)
+    local stage_start=$(date +%s)
     echo "$header" >>"build/checks/build_$revision.log"
     if make "$revision" "$revision-synth" "$revision-views" THREADS="$THREADS" >>"build/checks/build_$revision.log" 2>&1; then
         record "build_$revision" PASS
     else
         record "build_$revision" FAIL
         tail -n 30 "build/checks/build_$revision.log"
-        verdicts+=("$revision:no build")
-        continue
+        echo "no build" >"build/checks/verdict_$revision.txt"
+        return
     fi
     echo "stage $revision $(( $(date +%s) - stage_start )) s" | tee -a build/checks/stage_times.txt
     revision_checks "$revision" "build/$revision"
     echo "signoff: signoff run on $revision (log build/checks/signoff_$revision.log)"
     signoff run signoff/jelep_fpu.toml -D variant="$revision" --out "$SIGNOFF_OUT/$revision" -j "$THREADS" \
         $SIGNOFF_FLAGS >"build/checks/signoff_$revision.log" 2>&1
-    verdict=$(grep -o 'SIGNOFF [A-Z]*' "build/checks/signoff_$revision.log" | tail -n 1)
+    local verdict=$(grep -o 'SIGNOFF [A-Z]*' "build/checks/signoff_$revision.log" | tail -n 1)
     record "signoff_command_$revision" "${verdict:-no verdict}"
     tail -n 20 "build/checks/signoff_$revision.log"
-    verdicts+=("$revision:${verdict:-no verdict}")
+    echo "${verdict:-no verdict}" >"build/checks/verdict_$revision.txt"
+}
+rm -f build/checks/verdict_eco1.txt build/checks/verdict_eco2.txt
+( run_check xcheck make xcheck; revision_checks base build/flow ) &
+checks_pid=$!
+build_revision eco1 &
+eco1_pid=$!
+build_revision eco2 &
+eco2_pid=$!
+wait "$eco1_pid" "$eco2_pid" "$checks_pid"
+verdicts=()
+for revision in eco1 eco2; do
+    verdicts+=("$revision:$(cat "build/checks/verdict_$revision.txt" 2>/dev/null || echo no verdict)")
 done
 
 # Wait for the sign-off command on the base
