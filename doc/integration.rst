@@ -323,6 +323,13 @@ than 500 ps after the mean clock arrival fails timing. The worst output is
 ``store_valid`` with +77.6 ps at SS. The scan ports are timed at 3 ns in the
 ``shift`` mode.
 
+Hold inside the block has little margin at FF: +5.2 ps in the base and eco2
+and +5.0 ps in eco1, in the sign-off of the block alone. The Liberty views
+time only the boundary. Time the core flat at FF as well, with the block's
+netlist and SPEF, and check hold inside the block there, because the slew
+that your tree gives the ``clk`` pin changes the delays of the block's own
+tree.
+
 Resets
 ------
 
