@@ -216,6 +216,26 @@ estimates.
      - 0
      - 7,665.7 (final)
      - `Back-pressure flag on the signed-off base <eco2_1.rst>`_
+   * - signoff-4
+     - ea44d8d
+     - ``make signoff`` of the three revisions from a clean checkout, ended by a machine stop after the route stage had begun
+     - +18.7 (placement, as signoff-3)
+     - 0.0
+     - n/a
+     - n/a
+     - not routed
+     - 7,012
+     - `One make signoff of the three revisions <signoff_4.rst>`_
+   * - signoff-5
+     - ac10b95
+     - ``make signoff`` of the three revisions from a clean checkout, ECO revisions side by side, stopped in the timing fix's detailed route
+     - +2.5 (extracted route), +11.7 after the timing fix's sizing, as signoff-3
+     - 0.0
+     - +8.2 (route stage)
+     - 0
+     - 0
+     - 7,012
+     - `One make signoff of the three revisions <signoff_4.rst>`_
 
 Cell area is the standard-cell area after scan replacement, which sets the
 outline. Trial synthesis gives the range over the five depths before scan.

@@ -36,11 +36,20 @@ but the design is not yet signed off as the requirements define it, by one
   SIGNOFF PASS with 29 checks.
 - `signoff run --release` passed on base (29 checks) and eco1 (30 checks)
   on that build, with `signoff/pending` empty. It was not run on eco2.
-- **Not done:** the one clean `make signoff` of all three revisions. The
-  base takes 3 h 53 min and each ECO revision about 1 h 40 min more, with
-  two detailed routes of 38 to 62 minutes each, about 7.5 h in all, and the
-  run has not been made in one piece. It stands in `signoff/pending` as
-  `signoff_build`, and release 1.0 is not tagged.
+- **Not done:** one `make signoff` from a clean checkout that builds and
+  passes all three revisions. signoff-3 built and signed off the base in
+  one piece, before `make signoff` took in the ECO revisions, which were
+  then built on its database in runs of their own. signoff-4 was ended,
+  after its route stage had begun, when its machine stopped. signoff-5,
+  which builds the ECO revisions side by side, was stopped in its timing
+  fix, 5 h 17 min in, at the end of its time slot on the build machine
+  ([runs/signoff_4.rst](runs/signoff_4.rst)). Each stage figure that
+  signoff-3's record also gives was equal. The whole run takes about 7 h
+  on 8 threads on signoff-3's machine and more on signoff-5's, longer than
+  those slots, and a stopped run resumes only in its own build folder,
+  which lasts only as long as its machine. The item stands in `signoff/pending` as
+  `signoff_build`, so the design is not signed off as the requirements
+  define it, and release 1.0 is not tagged.
 
 The RTL is frozen, with the outline below fixed in `flow/floorplan.tcl`.
 After freeze an RTL change needs a reason from a report, a review finding or
@@ -134,7 +143,7 @@ Icarus Verilog (the four-state and scan checks), Python 3 and ImageMagick
 | `make place` | synthesis, floorplan, power grid, scan, global placement and placement into `build/flow/` |
 | `make cts`, `make route`, `make timing-fix` | the clock tree with the scan chains in clock-tree order, routing with fill, and the post-route timing fix on the extracted routed database |
 | `make final`, `make views` | the final database and GDS, then the hand-off views in `build/flow/views/`: GDS, LEF with the keep-out open, netlist, Liberty at SS and FF (one session a corner, no driving cell on the clock), SPEF for SS and FF (one extraction, since the kit has one rule set) and SDC for `func` and `shift` |
-| `make signoff` | the base and both ECO revisions from a clean checkout to GDS and views, then `signoff run` on each and the project's own checks on each final database (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | the base and both ECO revisions from a clean checkout to GDS and views, then `signoff run` on each and the project's own checks on each final database (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). The ECO revisions are built side by side, one detailed route at a time. A stopped run is resumed by the same command in the same checkout |
 | `make bench`, `make coverage`, `make mutants` | the testbench runs, coverage and mutants under `signoff` |
 | `make test-wbdepth` | the writeback-race run at depths 2, 4 and 6 |
 | `make cases`, `make model-test` | regenerate the cases, run the model's self-test |
