@@ -227,14 +227,14 @@ estimates.
      - 7,012
      - `One make signoff of the three revisions <signoff_4.rst>`_
    * - signoff-5
-     - ac10b95
-     - ``make signoff`` of the three revisions from a clean checkout, ECO revisions side by side, stopped in the timing fix's detailed route
-     - +2.5 (extracted route), +11.7 after the timing fix's sizing, as signoff-3
+     - ac10b95, resumed at 7128786
+     - ``make signoff`` of the three revisions from a clean checkout, ECO revisions side by side; stopped in the base's timing fix, resumed in the same folder: base signed off again, ECO revisions in their detailed routes
+     - +0.07 (sign-off, base, as signoff-3); eco2 -2.1 routed, +11.4 after sizing
      - 0.0
-     - +8.2 (route stage)
+     - +5.2
      - 0
      - 0
-     - 7,012
+     - 7,652.8 (base, final)
      - `One make signoff of the three revisions <signoff_4.rst>`_
 
 Cell area is the standard-cell area after scan replacement, which sets the

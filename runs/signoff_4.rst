@@ -3,9 +3,12 @@ One make signoff of the three revisions, signoff-4 and signoff-5
 
 Both runs were started as ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
 from a clean clone with an empty ``build/``, to build the base, eco1 and
-eco2 to GDS and views and sign all three off in one run. Neither reached
-the ECO revisions. The item stands in ``signoff/pending`` as
-``signoff_build``.
+eco2 to GDS and views and sign all three off in one run. signoff-4 ended
+in the base's route stage. signoff-5 was stopped in the base's timing fix
+and resumed in the next time slot in the same checkout and build folder.
+There it built and signed off the base again, and went on into the ECO
+revisions. The item stands in ``signoff/pending`` as ``signoff_build``
+until the run gives a verdict on all three revisions.
 
 signoff-4
 ---------
@@ -68,7 +71,10 @@ than signoff-3's.
      - 16,147
    * - timing-fix
      - 2,866
-     - stopped in its detailed route
+     - stopped in its detailed route; 5,988 when resumed
+   * - final (database, GDS, views)
+     - 153
+     - 304 and 140
 
 Each figure that the stages print and signoff-3's record also gives was
 equal, as expected from the same inputs at the same thread count::
@@ -92,22 +98,92 @@ figures::
 
 The run was stopped in the timing fix's detailed route, 5 h 17 min after its
 start, because the rest of the base alone needed more time than the slot had
-left. Its build folder holds every base stage through the route, so the same
-command in the same checkout resumes at the timing fix.
+left. Its build folder held every base stage through the route.
 
-What the run did not reach
---------------------------
+Resumed run: the base
+---------------------
 
-The base's timing fix, final database, views and sign-off, the own checks,
-and both ECO revisions did not run in signoff-5. The figures of the README
-stay those of signoff-3, eco1-2 and eco2-2.
+The same command was started again in the same checkout, after a pull of
+commit 7128786, whose changes from ac10b95 are in documents and in the text
+of ``signoff/pending`` only. Every stage through the route kept its hash
+stamp and was not run again, and the timing fix began afresh::
+
+    stage route 3 s
+    stage timing-fix 5988 s
+    stage final 304 s
+
+The timing fix read the figures of signoff-3 again. Its incremental route of
+126 nets took 1 h 23 min (signoff-3: 43 min), 35 minutes of it in the first
+iteration, and ended with no marker::
+
+    fix: 12 cells added, 40 resized, 0 moved, 126 nets to route again
+    [INFO DRT-0199]   Number of violations = 0.
+    fix: drc_markers 0
+
+The fix's own hold figure after the repair
+(``repaired_hold_slack_ff_ps -34.9``) is read before the 126 changed nets
+are routed and extracted again, on the parasitics of the routed database
+before the fix, so it says nothing of the routed result. Sign-off read
++5.2 ps of hold at FF on the final extraction. The label of that figure is
+misleading, but it is left as it is, because the fix script is an input of
+the base's timing-fix stage.
+
+The base's sign-off and own checks ran beside the ECO revisions. Every one
+passed, and ``signoff run --record`` wrote to ``runs/signoff.csv`` the same
+15 figures as signoff-3, byte for byte::
+
+    build PASS 6313 s
+    views PASS 6453 s
+    xcheck PASS 6470 s
+    scan_shift_base PASS 6649 s
+    floorplan_base PASS 6697 s
+    clock_SS_base PASS 6889 s
+    clock_FF_base PASS 7071 s
+    cell_count_base PASS 7082 s
+
+    figures: ... setup_slack_ns=7.1e-05 hold_slack_ns=0.005221 ... wire_length_um=5.1321e+05 power_mw=99.783
+    SIGNOFF PASS jelep_fpu-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clock report read signoff-3's figures too: a loop slack of 100.4 ps at
+SS, register skew of 52.7 ps, and macro leads of 115.6 to 139.0 ps at SS and
+62.1 to 86.9 ps at FF. The base is thus signed off a second time from a
+clean checkout, now by the ``make signoff`` that also builds the ECO
+revisions.
+
+Resumed run: the ECO revisions
+------------------------------
+
+Once the base's views were written, 1 h 48 min into the resumed run, the
+two revisions started side by side. Both change scripts read the figures of
+eco1-2 and eco2-2 again::
+
+    eco1: 845 cells added, 1 moved, 8 resized, 1.45% of 58506 base cells; legalization moved a new cell at most 6.7 um
+    eco1: loop slack after the change 92.8 ps, thread[2].u_op_queue.head_need[19]$_DFF_P_/QN u_writeback.bank[3].u_arbiter.odd_first$_SDFFE_PN0P_/D
+    eco1: priority next state slack 65.9 ps, from thread_enable[6]$_DFF_P_/QN
+    eco2: 100 cells added, 4 removed, 0 resized, 0 moved
+
+eco2 took the detailed-route lock first. Its route of 539 nets ended with no
+marker after 6,238 s (eco2-2: 2,912 s). The routed revision read -2.1 ps of
+setup at SS (TNS -3.9 ps) and +7.7 ps of hold at FF, and its timing fix
+resized 19 cells for +11.4 ps at SS and repaired shift hold from +4.9 to
++5.3 ps, as in eco2-2. Its incremental route then waited for the lock.
+eco1's route of the changed and scan-enable nets took the lock after eco2's
+and was still running when this record was written, 1 h 10 min later.
+
+Still to run are eco1's route, both revisions' timing-fix routes, their
+final databases, GDS, views and resynthesis, their own checks and their
+sign-off. On this machine each detailed route of the ECO half took about
+twice as long as in eco1-2 and eco2-2, so the ECO half needs about 6 h here
+against about 3 h 15 min on signoff-3's machine. Every stage that finishes
+keeps its hash stamp, so the next start of the same command in the same
+checkout goes on from the first stage that did not finish.
 
 Cause
 -----
 
 On 8 threads the whole run takes about 7 h on signoff-3's machine (the base
 3 h 53 min, then the ECO half side by side) and longer on signoff-5's, while
-the build folder lasts only as long as one machine. ``make signoff`` resumes
-a stopped run in the same checkout, since each stage is rebuilt only when
-the content of its inputs changes, so the run can finish where its build
-folder is kept from one start to the next.
+a time slot on the build machine is shorter. ``make signoff`` resumes a
+stopped run in the same checkout, since each stage is rebuilt only when the
+content of its inputs changes, so the run finishes where its build folder
+is kept from one start to the next.

@@ -41,15 +41,18 @@ but the design is not yet signed off as the requirements define it, by one
   one piece, before `make signoff` took in the ECO revisions, which were
   then built on its database in runs of their own. signoff-4 was ended,
   after its route stage had begun, when its machine stopped. signoff-5,
-  which builds the ECO revisions side by side, was stopped in its timing
-  fix, 5 h 17 min in, at the end of its time slot on the build machine
-  ([runs/signoff_4.rst](runs/signoff_4.rst)). Each stage figure that
-  signoff-3's record also gives was equal. The whole run takes about 7 h
-  on 8 threads on signoff-3's machine and more on signoff-5's, longer than
-  those slots, and a stopped run resumes only in its own build folder,
-  which lasts only as long as its machine. The item stands in `signoff/pending` as
-  `signoff_build`, so the design is not signed off as the requirements
-  define it, and release 1.0 is not tagged.
+  which builds the ECO revisions side by side, was stopped in the base's
+  timing fix at the end of one time slot on the build machine and resumed
+  in the next in the same build folder. There the base passed again (SIGNOFF
+  PASS with 28 checks, every own check passing, the sign-off figures of
+  signoff-3 byte for byte), eco2's route and the sizing of its timing fix
+  read eco2-2's figures, and eco1's route was still running when its
+  record was written ([runs/signoff_4.rst](runs/signoff_4.rst)). The whole run takes about
+  7 h on 8 threads on signoff-3's machine and about 13 h on signoff-5's,
+  longer than those slots, and a stopped run resumes only in its own build
+  folder. The item stands in `signoff/pending` as `signoff_build`, so the
+  design is not signed off as the requirements define it, and release 1.0
+  is not tagged.
 
 The RTL is frozen, with the outline below fixed in `flow/floorplan.tcl`.
 After freeze an RTL change needs a reason from a report, a review finding or
