@@ -228,8 +228,8 @@ estimates.
      - `One make signoff of the three revisions <signoff_4.rst>`_
    * - signoff-5
      - ac10b95, resumed at 7128786
-     - ``make signoff`` of the three revisions from a clean checkout, ECO revisions side by side; stopped in the base's timing fix, resumed in the same folder: base signed off again, ECO revisions in their detailed routes
-     - +0.07 (sign-off, base, as signoff-3); eco2 -2.1 routed, +11.4 after sizing
+     - ``make signoff`` of the three revisions from a clean checkout, ECO revisions side by side; stopped in the base's timing fix, resumed in the same folder: base signed off again, both ECO revisions routed with no marker, their timing fixes not finished
+     - +0.07 (sign-off, base, as signoff-3); routed eco1 -20.8, eco2 -2.1, as eco1-2 and eco2-2
      - 0.0
      - +5.2
      - 0

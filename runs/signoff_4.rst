@@ -167,10 +167,16 @@ marker after 6,238 s (eco2-2: 2,912 s). The routed revision read -2.1 ps of
 setup at SS (TNS -3.9 ps) and +7.7 ps of hold at FF, and its timing fix
 resized 19 cells for +11.4 ps at SS and repaired shift hold from +4.9 to
 +5.3 ps, as in eco2-2. Its incremental route then waited for the lock.
-eco1's route of the changed and scan-enable nets took the lock after eco2's
-and was still running when this record was written, 1 h 10 min later.
+eco1's route of 1,691 nets (the changed and the scan-enable nets) took the
+lock after eco2's and ended with no marker after 7,135 s (eco1-2: 3,752 s).
+It read eco1-2's routed figures, -20.8 ps of setup at SS (TNS -255.7 ps) on
+the write data of bank 2, which its timing fix repairs, and +8.4 ps of hold
+at FF. The loop read +63.4 ps at SS on routed parasitics before the fix
+(positive, as eco1 requires). eco2's timing-fix route then took the lock,
+and was running when this record was written, 5 h 35 min into the resumed
+run.
 
-Still to run are eco1's route, both revisions' timing-fix routes, their
+Still to run are both revisions' timing-fix routes, their
 final databases, GDS, views and resynthesis, their own checks and their
 sign-off. On this machine each detailed route of the ECO half took about
 twice as long as in eco1-2 and eco2-2, so the ECO half needs about 6 h here

@@ -45,9 +45,10 @@ but the design is not yet signed off as the requirements define it, by one
   timing fix at the end of one time slot on the build machine and resumed
   in the next in the same build folder. There the base passed again (SIGNOFF
   PASS with 28 checks, every own check passing, the sign-off figures of
-  signoff-3 byte for byte), eco2's route and the sizing of its timing fix
-  read eco2-2's figures, and eco1's route was still running when its
-  record was written ([runs/signoff_4.rst](runs/signoff_4.rst)). The whole run takes about
+  signoff-3 byte for byte), and both ECO routes ended with no marker and
+  read the routed figures of eco1-2 and eco2-2. The timing-fix routes,
+  views and sign-off of eco1 and eco2 had not run when its record was
+  written ([runs/signoff_4.rst](runs/signoff_4.rst)). The whole run takes about
   7 h on 8 threads on signoff-3's machine and about 13 h on signoff-5's,
   longer than those slots, and a stopped run resumes only in its own build
   folder. The item stands in `signoff/pending` as `signoff_build`, so the
