@@ -10,10 +10,12 @@ in the Interface document, and the targets and floorplan in the
 Specification.
 
 Release 1.0 hands over three revisions of the block: ``base``, ``eco1`` and
-``eco2``. The base revision is signed off in run signoff-3 (commit ad128b7),
-and every figure below comes from that run. The ECO revisions were built on
-that run's final database (runs eco1-2 and eco2-2), and the README gives
-their sign-off figures beside the base's. Their port timing was not
+``eco2``. All three were built and signed off by one ``make signoff`` from a
+clean checkout (run signoff-5). Every figure below comes from run signoff-3
+(commit ad128b7), the first clean build of the base, whose sign-off figures
+signoff-5 gave again unchanged. The ECO revisions are built on the base's
+final database, and the README gives their sign-off figures beside the
+base's. Their port timing was not
 compared with the base's, so take each revision's own Liberty views. Each
 ECO revision is made by a script
 on the base's final database, so it keeps the base's ports, pin positions,

@@ -227,14 +227,14 @@ estimates.
      - 7,012
      - `One make signoff of the three revisions <signoff_4.rst>`_
    * - signoff-5
-     - ac10b95, resumed at 7128786
-     - ``make signoff`` of the three revisions from a clean checkout, ECO revisions side by side; stopped in the base's timing fix, resumed in the same folder: base signed off again, both ECO revisions routed with no marker, their timing fixes not finished
-     - +0.07 (sign-off, base, as signoff-3); routed eco1 -20.8, eco2 -2.1, as eco1-2 and eco2-2
+     - ac10b95, resumed at 7128786 and 37b8813
+     - ``make signoff`` of the three revisions from a clean checkout, ECO revisions side by side, resumed twice in the same folder after stops: GDS and views of all three, SIGNOFF PASS on base, eco1 and eco2, every own check passing
+     - +0.07, +14.9, +18.6 (sign-off: base, eco1, eco2)
      - 0.0
-     - +5.2
+     - +5.2, +5.0, +5.2
      - 0
      - 0
-     - 7,652.8 (base, final)
+     - 7,652.8, 7,755.6, 7,665.7 (final)
      - `One make signoff of the three revisions <signoff_4.rst>`_
 
 Cell area is the standard-cell area after scan replacement, which sets the

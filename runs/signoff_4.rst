@@ -6,9 +6,10 @@ from a clean clone with an empty ``build/``, to build the base, eco1 and
 eco2 to GDS and views and sign all three off in one run. signoff-4 ended
 in the base's route stage. signoff-5 was stopped in the base's timing fix
 and resumed in the next time slot in the same checkout and build folder.
-There it built and signed off the base again, and went on into the ECO
-revisions. The item stands in ``signoff/pending`` as ``signoff_build``
-until the run gives a verdict on all three revisions.
+It was stopped a second time in the ECO revisions' timing fixes and
+resumed again in the same folder. There it gave SIGNOFF PASS on the base,
+eco1 and eco2, and every project check passed, so the design is signed off
+by this run and ``signoff_build`` has left ``signoff/pending``.
 
 signoff-4
 ---------
@@ -173,16 +174,109 @@ It read eco1-2's routed figures, -20.8 ps of setup at SS (TNS -255.7 ps) on
 the write data of bank 2, which its timing fix repairs, and +8.4 ps of hold
 at FF. The loop read +63.4 ps at SS on routed parasitics before the fix
 (positive, as eco1 requires). eco2's timing-fix route then took the lock,
-and was running when this record was written, 5 h 35 min into the resumed
-run.
+and was running when the second start was stopped at the end of its time
+slot, about 5 h 35 min after it began. The incremental route had not
+written its database, so nothing of it was kept.
 
-Still to run are both revisions' timing-fix routes, their
-final databases, GDS, views and resynthesis, their own checks and their
-sign-off. On this machine each detailed route of the ECO half took about
-twice as long as in eco1-2 and eco2-2, so the ECO half needs about 6 h here
-against about 3 h 15 min on signoff-3's machine. Every stage that finishes
-keeps its hash stamp, so the next start of the same command in the same
-checkout goes on from the first stage that did not finish.
+Second resumed run: timing fixes and sign-off of the revisions
+--------------------------------------------------------------
+
+The command was started a third time in the same checkout and folder, after
+a pull of commit 37b8813, whose changes from 7128786 are again in documents
+and the text of ``signoff/pending`` only. Every finished stage kept its hash
+stamp, and the base's own checks and sign-off ran again beside the ECO
+stages, with the same result (SIGNOFF PASS, 28 checks, the same 15 figures
+in ``runs/signoff.csv``).
+
+eco2's timing fix began again from its sizing, which read the same figures,
+and its incremental route of 49 nets ended with no marker after 4,502 s.
+eco1's sizing resized 38 cells for +8.0 ps at SS from -20.8 ps, and its
+route of 91 nets followed under the lock and ended with no marker after
+5,136 s::
+
+    fix: 2 cells added, 19 resized, 0 moved, 49 nets to route again
+    [INFO DRT-0199]   Number of violations = 0.
+    fix: 0 cells added, 38 resized, 0 moved, 91 nets to route again
+    [INFO DRT-0199]   Number of violations = 0.
+
+Both revisions then wrote their final databases, GDS and views, and each
+was resynthesized from its patched RTL for the equivalence proofs. Their own
+checks and sign-off gave::
+
+    signoff_command_eco2 SIGNOFF PASS 7723 s
+    signoff_command_eco1 SIGNOFF PASS 12401 s
+    signoff_command_base SIGNOFF PASS 12401 s
+    signoff: total 12401 s
+    signoff: PASS
+
+    SIGNOFF PASS jelep_fpu-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS jelep_fpu-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every sign-off figure of the two revisions equals that of eco1-2 and eco2-2,
+which built them on signoff-3's final database with the same scripts. The
+clock report read the same loop slack on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - base
+     - eco1
+     - eco2
+   * - Setup at SS, func (ps)
+     - +0.07
+     - +14.9
+     - +18.6
+   * - Hold at FF, func (ps)
+     - +5.2
+     - +5.0
+     - +5.2
+   * - Wakeup-select loop at SS (ps)
+     - +100.4
+     - +87.9
+     - +99.4
+   * - Macro clock lead at FF, at SS (ps)
+     - 62.1 to 86.9, 115.6 to 139.0
+     - 62.0 to 87.1, 115.6 to 139.3
+     - 62.6 to 87.4, 116.2 to 139.7
+   * - Cells added, removed, moved, resized (sign-off)
+     -
+     - 845, 0, 10, 45
+     - 102, 4, 9, 19
+   * - Added and moved, of the base's 59,548 cells
+     -
+     - 1.44%
+     - 0.19%
+   * - Placed cells
+     - 59,548
+     - 60,393
+     - 59,646
+   * - Wire length (um)
+     - 513,207
+     - 525,522
+     - 514,715
+   * - Routing markers, DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass
+     - 0, pass, pass
+   * - Equivalence, ``equiv`` and ``rtl``
+     - 6 of 6, 6 of 6
+     - 6 of 6, 6 of 6
+     - 6 of 6, 6 of 6
+
+The third start took 3 h 27 min, so the whole run took about 14 h 20 min
+of machine time over three starts.
+
+With the row removed from ``signoff/pending`` (commit 94d13f3), ``signoff
+run --release`` ran on each revision of the same build, each with its own
+output folder, and passed::
+
+    SIGNOFF PASS jelep_fpu-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS jelep_fpu-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS jelep_fpu-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ``record`` check compared each revision's figures with
+``runs/signoff.csv`` and found each within its tolerance.
 
 Cause
 -----

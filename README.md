@@ -13,47 +13,31 @@ after it.
 
 ![Final layout of the base, run signoff-3](runs/signoff_3.png)
 
-The three revisions are each signed off by `signoff`, in separate runs,
-but the design is not yet signed off as the requirements define it, by one
-`make signoff` from a clean checkout that builds and passes all three.
+The design is signed off. One `make signoff THREADS=8` from a clean
+checkout (run signoff-5) built the base and both ECO revisions to GDS and
+hand-off views, gave SIGNOFF PASS on all three (base with 28 checks, eco1
+and eco2 with 29 each) and passed every project check. `signoff run
+--release` then passed on all three on the same build (base with 29
+checks, eco1 and eco2 with 30 each), with `signoff/pending` empty, and
+release 1.0 is tagged `v1.0`.
 
-- **base** is signed off at commit ad128b7 (run signoff-3). `make signoff`
-  ran once from a clean checkout to GDS and views in 3 h 53 min on 8
-  threads, and every project check passed. Its own `signoff run` failed
-  only on a stale row of `signoff/pending`, and with that row removed
-  (cb77473) `signoff run` on the same build gave SIGNOFF PASS. Setup at
-  SS passes with 0.07 ps to spare in sign-off, where OpenROAD read 11.7 ps,
-  so the margin is not what the closure aimed for.
-- **eco1** (writeback priority) and **eco2** (back-pressure flag) were
-  each built by `make eco1` and `make eco2` on signoff-3's final database,
-  in the build folder of that run, with the scripts of this repository
-  (runs eco1-2 and eco2-2). eco1's first sign-off run failed only on the frozen
-  placement, where ten resized cells had moved by under 1 um. With them
-  listed, its release run gave SIGNOFF PASS with 30 checks, the frozen
-  table and the 3% goal among them. eco2's first run (eco2-1)
-  failed on port buffering, the frozen placement and two of its own goals.
-  After the fix of commit 719e5f7 the rebuilt revision (eco2-2) gave
-  SIGNOFF PASS with 29 checks.
-- `signoff run --release` passed on base (29 checks) and eco1 (30 checks)
-  on that build, with `signoff/pending` empty. It was not run on eco2.
-- **Not done:** one `make signoff` from a clean checkout that builds and
-  passes all three revisions. signoff-3 built and signed off the base in
-  one piece, before `make signoff` took in the ECO revisions, which were
-  then built on its database in runs of their own. signoff-4 was ended,
-  after its route stage had begun, when its machine stopped. signoff-5,
-  which builds the ECO revisions side by side, was stopped in the base's
-  timing fix at the end of one time slot on the build machine and resumed
-  in the next in the same build folder. There the base passed again (SIGNOFF
-  PASS with 28 checks, every own check passing, the sign-off figures of
-  signoff-3 byte for byte), and both ECO routes ended with no marker and
-  read the routed figures of eco1-2 and eco2-2. The timing-fix routes,
-  views and sign-off of eco1 and eco2 had not run when its record was
-  written ([runs/signoff_4.rst](runs/signoff_4.rst)). The whole run takes about
-  7 h on 8 threads on signoff-3's machine and about 13 h on signoff-5's,
-  longer than those slots, and a stopped run resumes only in its own build
-  folder. The item stands in `signoff/pending` as `signoff_build`, so the
-  design is not signed off as the requirements define it, and release 1.0
-  is not tagged.
+- The run began at commit ac10b95 and was stopped twice at the end of a
+  time slot on the build machine. Each time it was started again in the
+  same checkout and build folder, after a pull of 7128786 and then of
+  37b8813, which change documents and the text of `signoff/pending` only.
+  A stage is rebuilt only when the content of its inputs changes, so each
+  start went on from the first stage that had not finished. The three
+  starts took 5 h 17 min, about 5 h 35 min and 3 h 27 min on 8 threads. On the
+  faster machine of signoff-3 the whole run takes about 7 h
+  ([runs/signoff_4.rst](runs/signoff_4.rst)).
+- **base**: setup at SS passes with 0.07 ps to spare in sign-off, where
+  OpenROAD read 11.7 ps, so the margin is not what the closure aimed for.
+  Every sign-off figure equals that of signoff-3 (commit ad128b7), the
+  first clean build of the base.
+- **eco1** (writeback priority) and **eco2** (back-pressure flag) start
+  each on its own from the base's final database of the same run. Their
+  sign-off figures equal those of runs eco1-2 and eco2-2, which built them
+  on the final database of signoff-3.
 
 The RTL is frozen, with the outline below fixed in `flow/floorplan.tcl`.
 After freeze an RTL change needs a reason from a report, a review finding or
@@ -64,9 +48,9 @@ revisions change the RTL only through the patches in `eco/`.
 
 ## Targets and results
 
-Each column is one revision: base from run signoff-3 (commit ad128b7),
-eco1 from run eco1-2 and eco2 from run eco2-2 (scripts of commit
-719e5f7). Timing is `signoff`'s, on parasitics that it extracts from the
+Each column is one revision, every figure from run signoff-5 (begun at
+commit ac10b95 and resumed at 7128786 and 37b8813, with the same scripts
+and inputs throughout). Timing is `signoff`'s, on parasitics that it extracts from the
 final layout, with 5% derates and the register file's typical-only Liberty
 derated by 10%, so every figure on a path through the macros is an
 estimate. Loop and macro-lead figures come from the project's clock report
@@ -99,7 +83,7 @@ on the final database, as `make signoff` runs it.
 | Static IR drop | <= 2.5% per rail | 1.54% (estimate) | 1.54% (estimate) | 1.54% (estimate) |
 | Power | | 99.8 mW, 79.8 mW in macros (estimate) | 99.9 mW (estimate) | 99.8 mW (estimate) |
 | Routing, DRC, LVS | clean | 513,207 um, 0 markers, DRC and LVS pass | 525,522 um, DRC and LVS pass | 514,715 um, DRC and LVS pass |
-| Sign-off | SIGNOFF PASS | PASS (signoff-3, second run; release run) | PASS (eco1-2, release run) | PASS (eco2-2) |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks; release PASS, 29 | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 |
 
 The cell figure of about 50,000 was the requirement's estimate. A trial
 synthesis by unit found the FMA, the divider, the select and the queues
