@@ -337,4 +337,4 @@ lappend lines [format "worst_hold_slack_ps %.1f" [sta::worst_slack -min]]
 lappend lines [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
 lappend lines "hold_buffers $hold_buffers"
 lappend lines "macro_input_hold_buffers [dict size $macro_hold_buffers]"
-flow_save cts_tree $lines
+flow_save cts_tree $lines placement_estimates

@@ -14,11 +14,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # Read the routed parasitics at FF
 # Hold is repaired at the fast corner alone and with scan_en held at 0, as sign-off times it. The flow's
 # own view found 14 hold misses on the first routed database where this one finds 166, most of them
-# on scan inputs behind clock gates.
+# on scan inputs behind clock gates. The shift session's new cells split some routed nets, which
+# route.spef then names with pins that are no longer on them (STA-1651), so the repair sees those nets
+# without their wires. The repair is kept as released, and no hold figure is printed from this view.
 read_spef $flow_dir/route.spef
 flow_read_signoff_constraints
-set hold_before [sta::worst_slack -min]
-puts [format "fix: routed hold %.1f ps at FF" $hold_before]
 
 # Read every cell's master and place before the ECO
 set before {}
@@ -156,7 +156,6 @@ if {[llength $unguided] > 0} {
     error "fix: [llength $unguided] nets to route have no global route, for example [lrange $unguided 0 4]"
 }
 puts "fix: $added cells added, $resized resized, $moved moved, [dict size $nets] nets to route again"
-set hold_after [sta::worst_slack -min]
 
 # Route the changed nets
 set markers 0
@@ -202,6 +201,7 @@ if {$markers > 0} {
 }
 
 # Save
+# Timing of the routed fix is read on its extracted parasitics by the clock reports that follow.
 set setup_lines {}
 foreach phase {fix_setup fix_shift} {
     set report [open $flow_dir/$phase.rpt]
@@ -209,8 +209,6 @@ foreach phase {fix_setup fix_shift} {
     close $report
 }
 flow_save fix [list {*}$setup_lines \
-    [format "routed_hold_slack_ff_ps %.1f" $hold_before] \
-    [format "repaired_hold_slack_ff_ps %.1f" $hold_after] \
     "cells_added $added" \
     "cells_resized $resized" \
     "cells_moved $moved" \

@@ -16,7 +16,8 @@ read_spef $flow_dir/route.spef
 flow_read_signoff_constraints
 flow_tighten_loop
 set setup_before [sta::worst_slack -max]
-puts [format "fix_setup: routed setup %.1f ps at SS" $setup_before]
+puts [format "fix_setup: routed setup %.1f ps at SS, read on route.spef" $setup_before]
+set net_count [llength [$block getNets]]
 
 # Record every cell's master and place for the routing phase
 set before {}
@@ -41,7 +42,14 @@ repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_g
 flow_upsize_slew_drivers fix_setup 58
 set slew_violations [sta::max_slew_violation_count]
 puts "fix_setup: $slew_violations pins over the slew limit"
-set setup_after [sta::worst_slack -max]
+
+# Read the sized netlist on the same parasitics
+# Sizing changes no net, so route.spef still describes every wire. Should a net ever be added, the
+# figure would rest on nets without parasitics and is left out.
+set sized_on route_spef
+if {[llength [$block getNets]] != $net_count} {
+    set sized_on none
+}
 
 # Count the resized cells
 set resized {}
@@ -51,8 +59,17 @@ foreach inst [$block getInsts] {
     }
 }
 set report [open $flow_dir/fix_setup.rpt w]
-puts $report [format "routed_setup_slack_ss_ps %.1f\nrepaired_setup_slack_ss_ps %.1f\ncells_resized_ss %d\nslew_violations_ss %d" \
-    $setup_before $setup_after [llength $resized] $slew_violations]
+puts $report "parasitics_routed route_spef"
+puts $report [format "routed_setup_slack_ss_ps %.1f" $setup_before]
+puts $report "parasitics_sized $sized_on"
+if {$sized_on ne "none"} {
+    set setup_after [sta::worst_slack -max]
+    puts $report [format "repaired_setup_slack_ss_ps %.1f" $setup_after]
+    puts [format "fix_setup: setup %.1f ps at SS after sizing, read on route.spef" $setup_after]
+} else {
+    puts "fix_setup: the sizing added nets, so no setup figure is read after it"
+}
+puts $report [format "cells_resized_ss %d\nslew_violations_ss %d" [llength $resized] $slew_violations]
 close $report
-puts [format "fix_setup: %d cells resized, setup %.1f ps at SS" [llength $resized] $setup_after]
+puts "fix_setup: [llength $resized] cells resized"
 write_db $flow_dir/fix_setup.odb

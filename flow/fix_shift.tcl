@@ -11,11 +11,13 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 # Read the routed parasitics
 # In shift every input counts from the core clock's mean arrival, so inputs that functional mode
-# times against axi_clk can miss hold here alone.
+# times against axi_clk can miss hold here alone. The setup session only resized cells, so
+# route.spef describes every net of this netlist.
 read_spef $flow_dir/route.spef
 flow_read_signoff_constraints shift
 set hold_before [sta::worst_slack -min]
-puts [format "fix_shift: routed hold %.1f ps at FF in shift" $hold_before]
+puts [format "fix_shift: routed hold %.1f ps at FF in shift, read on route.spef" $hold_before]
+set cells_before [llength [$block getInsts]]
 
 # Delay the late scan inputs alone
 source [file join [file dirname [info script]] shift_hold.tcl]
@@ -27,11 +29,14 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -skip_buffer_removal -hold_margin 5
 set_dont_use [get_lib_cells HB*]
-set hold_after [sta::worst_slack -min]
 
+# Report without a figure after the repair
+# The new delay cells' nets have no parasitics until they are routed, so hold after this repair is
+# read only by the clock reports and sign-off on the extracted final database.
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before - $delay_count}]
 set report [open $flow_dir/fix_shift.rpt w]
-puts $report [format "routed_hold_slack_ff_shift_ps %.1f\nscan_input_delay_cells %d\nrepaired_hold_slack_ff_shift_ps %.1f" \
-    $hold_before $delay_count $hold_after]
+puts $report [format "parasitics_routed route_spef\nrouted_hold_slack_ff_shift_ps %.1f\nscan_input_delay_cells %d\nshift_hold_cells %d" \
+    $hold_before $delay_count $hold_cells]
 close $report
-puts [format "fix_shift: hold %.1f ps at FF in shift" $hold_after]
+puts "fix_shift: $delay_count scan-input delay cells and $hold_cells hold cells added"
 write_db $flow_dir/fix_shift.odb

@@ -75,4 +75,4 @@ foreach path [lrange [lsort -real -index 0 $paths] 0 9] {
     lassign $path slack start end
     lappend lines [format "path %s %s %.1f" $start $end $slack]
 }
-flow_save place $lines
+flow_save place $lines placement_estimates

@@ -175,4 +175,4 @@ flow_save route [list \
     "keepout_wire_points $keepout_points" \
     "empty_sites $empty_sites" \
     [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]] \
-    [format "worst_hold_slack_ps %.1f" [sta::worst_slack -min]]]
+    [format "worst_hold_slack_ps %.1f" [sta::worst_slack -min]]] global_route_estimates

@@ -85,12 +85,16 @@ proc flow_check_supplies {} {
 }
 
 # Save the stage and its report
-proc flow_save {stage {lines {}}} {
+# The worst setup slack is reported only with the parasitics that it is read on, which must be those
+# of the netlist being saved. A stage that has none leaves the figure out.
+proc flow_save {stage {lines {}} {parasitics ""}} {
     global flow_dir flow_start
     lassign [flow_utilization] used free
-    set lines [linsert $lines 0 \
-        [format "utilization_pct %.1f" [expr {100 * $used / $free}]] \
-        [format "worst_setup_slack_ps %.1f" [sta::worst_slack -max]]]
+    set head [list [format "utilization_pct %.1f" [expr {100 * $used / $free}]]]
+    if {$parasitics ne ""} {
+        lappend head "parasitics $parasitics" [format "worst_setup_slack_ps %.1f" [sta::worst_slack -max]]
+    }
+    set lines [concat $head $lines]
     lappend lines "run_time_s [expr {[clock seconds] - $flow_start}]"
     foreach line $lines {
         puts "$stage: $line"

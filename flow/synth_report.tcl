@@ -41,6 +41,7 @@ dict for {class count} $classes {
 lappend lines "cells_standard $cells"
 lappend lines [format "slvt_share_pct %.1f" [expr {100.0 * $slvt / $cells}]]
 lappend lines [format "cell_area_um2 %.1f" $area]
+lappend lines "parasitics none"
 lappend lines [format "worst_setup_slack_ps %.1f" [sta::worst_slack -max]]
 foreach line $lines {
     puts "synth: $line"
