@@ -824,10 +824,10 @@ in the table is the first edge at which that access can be taken.
 ECO revisions
 -------------
 
-Two revisions of the block differ from the base at the ports and registers
-described here. Each is built on its own from the base, so a revision has
-one of the changes, never both. Everything not named below is the same as in
-the base.
+Three revisions of the block differ from the base at the ports and registers
+described here. eco1 and eco2 are each built on their own from the base, so
+each has one of the changes. eco12, the next stepping, has both. Everything
+not named below is the same as in the base.
 
 Revision eco1, writeback priority
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -878,6 +878,31 @@ A core reset alone clears bits 11:8 at the edge at which the core registers
 take their reset values, and no back-pressure is recorded while the core is in
 reset. A bus reset alone leaves them unchanged. The first access after either
 reset ends behaves as in the base.
+
+Revision eco12, both changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+eco12 has the writeback priority of eco1 and the back-pressure flag of eco2,
+each exactly as described above. Neither rule is altered to fit the other,
+and they share no state. The priority decides which of a bank's two results
+is written first, and the flag records a load return that finds its thread's
+writeback queue full.
+
+The two rules meet through the queues. A result that loses its bank to a
+needed result stays at the head of its thread's writeback queue one cycle
+longer than under round-robin, so that queue can be full in a cycle in
+which it would have a free entry in eco2. ``load_ready`` of that thread is
+then low, and a load return offered to the thread in that cycle sets
+LOAD_BACKPRESSURE and, if bit 8 was clear, records that thread in bits
+11:9. The condition of bit 8 is the one given for eco2 and is judged at the
+edge at which the return is offered, so the grant made in the same cycle
+decides only the next cycle's ``load_ready``. Where several threads meet a
+full queue, bits 11:9 keep the first, and a return in the same cycle as a
+bank's decision is recorded with the thread that it was offered to.
+
+The order of one bank's writes is the one given for eco1 in every cycle,
+whatever the fill of the queues, and the register map and its access rules
+are those of eco2. The latencies of the Performance section are as in eco1.
 
 Performance
 -----------

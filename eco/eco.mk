@@ -1,11 +1,39 @@
 # Jelep-FPU functional ECO revisions
 
-ECO_REVISIONS = eco1 eco2
+ECO_REVISIONS = eco1 eco2 eco12
 ECO_BUILD ?= build
 
-# Each revision starts from the base revision's final database and its parasitics
+# eco1 and eco2 each start from the base revision's final database and its parasitics
 ECO_BASE_DB ?= $(FLOW_DIR)/final.odb
 ECO_BASE_SPEF ?= $(FLOW_DIR)/views/jelep_fpu.spef
+
+# Start, patches and change script of each revision
+# eco12 is the next stepping with both changes: eco2's final database, then eco1's RTL patch and change
+# script on top. Its start is hashed but is never a target here, because make signoff starts eco12 only
+# after eco2's own make has returned, and no make may build eco2 beside that one.
+ECO_START_DB_eco1 = $(ECO_BASE_DB)
+ECO_START_DB_eco2 = $(ECO_BASE_DB)
+ECO_START_DB_eco12 = $(ECO_BUILD)/eco2/final.odb
+ECO_START_SPEF_eco1 = $(wildcard $(ECO_BASE_SPEF))
+ECO_START_SPEF_eco2 = $(wildcard $(ECO_BASE_SPEF))
+ECO_START_SPEF_eco12 = $(ECO_BUILD)/eco2/views/jelep_fpu.spef
+ECO_START_TARGET_eco1 = $(ECO_BASE_DB)
+ECO_START_TARGET_eco2 = $(ECO_BASE_DB)
+ECO_START_TARGET_eco12 =
+ECO_RTL_PATCHES_eco1 = eco/eco1/rtl.patch
+ECO_RTL_PATCHES_eco2 = eco/eco2/rtl.patch
+ECO_RTL_PATCHES_eco12 = eco/eco2/rtl.patch eco/eco1/rtl.patch
+ECO_TB_PATCHES_eco1 = eco/eco1/tb.patch
+ECO_TB_PATCHES_eco2 = eco/eco2/tb.patch
+ECO_TB_PATCHES_eco12 = eco/eco2/tb.patch eco/eco12/tb.patch
+ECO_RUNS_eco12 = +test=priority_backpressure
+ECO_SCRIPT_eco1 = eco/eco1/eco.tcl
+ECO_SCRIPT_eco2 = eco/eco2/eco.tcl
+ECO_SCRIPT_eco12 = eco/eco1/eco.tcl
+
+# Apply patches with no fuzz
+# A hunk that only applies with fuzz may land on the wrong lines, so it stops the stage.
+ECO_PATCH = patch -p1 -F0 --batch --no-backup-if-mismatch
 
 # Read the base's lists from design.json itself, whatever DESIGN_JSON names
 eco_json = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
@@ -19,12 +47,12 @@ ECO_ROUTE_RUN = flock $(abspath $(ECO_BUILD))/detailed_route.lock env THREADS=$(
 	openroad -no_init -no_splash -exit -threads $(THREADS)
 
 # Inputs of each stage of revision $(1)
-eco_inputs_rtl = design.json $(ECO_BASE_RTL) $(ECO_BENCH_FILES) eco/design_json.py eco/$(1)/rtl.patch \
-	$(wildcard eco/$(1)/tb.patch)
+eco_inputs_rtl = design.json $(ECO_BASE_RTL) $(ECO_BENCH_FILES) eco/design_json.py $(ECO_RTL_PATCHES_$(1)) \
+	$(ECO_TB_PATCHES_$(1)) $(if $(ECO_RUNS_$(1)),eco/eco.mk)
 eco_inputs_synth = $(ECO_BUILD)/$(1)/design.json $(call eco_rtl,$(1)) flow/config.mk constraints/func/jelep_fpu.sdc
-eco_inputs_change = $(ECO_BASE_DB) $(wildcard $(ECO_BASE_SPEF)) eco/$(1)/eco.tcl eco/helpers.tcl flow/setup.tcl \
+eco_inputs_change = $(ECO_START_DB_$(1)) $(ECO_START_SPEF_$(1)) $(ECO_SCRIPT_$(1)) eco/helpers.tcl flow/setup.tcl \
 	constraints/func/jelep_fpu.sdc
-eco_inputs_route = $(ECO_BASE_DB) $(ECO_BUILD)/$(1)/$(1).odb eco/routing.tcl flow/setup.tcl
+eco_inputs_route = $(ECO_START_DB_$(1)) $(ECO_BUILD)/$(1)/$(1).odb eco/routing.tcl flow/setup.tcl
 eco_inputs_fix = $(ECO_BUILD)/$(1)/eco.odb flow/setup.tcl flow/extract.tcl flow/corners.tcl flow/signoff_view.tcl \
 	flow/fix_setup.tcl flow/fix_shift.tcl flow/shift_hold.tcl flow/fix_route.tcl constraints/func/jelep_fpu.sdc \
 	constraints/shift/jelep_fpu.sdc
@@ -55,22 +83,28 @@ $(1)-route: $(ECO_BUILD)/$(1)/eco.odb
 $(1)-timing-fix: $(ECO_BUILD)/$(1)/fix.odb
 
 $(ECO_BUILD)/$(1)/synth.hash: $(ECO_BUILD)/$(1)/design.json
-$(ECO_BUILD)/$(1)/change.hash: $(ECO_BASE_DB)
+$(ECO_BUILD)/$(1)/change.hash: $(ECO_START_TARGET_$(1))
 $(ECO_BUILD)/$(1)/route.hash: $(ECO_BUILD)/$(1)/$(1).odb
 $(ECO_BUILD)/$(1)/fix.hash: $(ECO_BUILD)/$(1)/eco.odb
 $(ECO_BUILD)/$(1)/final.hash: $(ECO_BUILD)/$(1)/fix.odb
 
-# Patch a copy of the RTL, and of the bench where the revision has a bench patch
+# Patch a copy of the RTL, and of the bench where the revision has bench patches, in their order
 $(ECO_BUILD)/$(1)/design.json: $(ECO_BUILD)/$(1)/rtl.hash
 	rm -rf $(ECO_BUILD)/$(1)/rtl $(ECO_BUILD)/$(1)/tb
 	mkdir -p $(ECO_BUILD)/$(1)/rtl
 	cp $(ECO_BASE_RTL) $(ECO_BUILD)/$(1)/rtl/
-	patch -d $(ECO_BUILD)/$(1) -p1 --batch --no-backup-if-mismatch < eco/$(1)/rtl.patch
-	if [ -f eco/$(1)/tb.patch ]; then \
-	    mkdir -p $(ECO_BUILD)/$(1)/tb && cp $(ECO_BENCH_FILES) $(ECO_BUILD)/$(1)/tb/ && \
-	    patch -d $(ECO_BUILD)/$(1) -p1 --batch --no-backup-if-mismatch < eco/$(1)/tb.patch; \
+	for patch in $(ECO_RTL_PATCHES_$(1)); do \
+	    echo "eco: $(1) applies $$$$patch"; \
+	    $(ECO_PATCH) -d $(ECO_BUILD)/$(1) < $$$$patch || exit 1; \
+	done
+	if [ -n "$(ECO_TB_PATCHES_$(1))" ]; then \
+	    mkdir -p $(ECO_BUILD)/$(1)/tb && cp $(ECO_BENCH_FILES) $(ECO_BUILD)/$(1)/tb/ || exit 1; \
+	    for patch in $(ECO_TB_PATCHES_$(1)); do \
+	        echo "eco: $(1) applies $$$$patch"; \
+	        $(ECO_PATCH) -d $(ECO_BUILD)/$(1) < $$$$patch || exit 1; \
+	    done; \
 	fi
-	python3 eco/design_json.py design.json $(ECO_BUILD)/$(1)
+	python3 eco/design_json.py design.json $(ECO_BUILD)/$(1) $(ECO_RUNS_$(1))
 
 # Synthesize the patched RTL with the base's settings, for the equivalence proof
 $(ECO_BUILD)/$(1)/synth.v: $(ECO_BUILD)/$(1)/synth.hash
@@ -81,10 +115,11 @@ $(ECO_BUILD)/$(1)/synth.v: $(ECO_BUILD)/$(1)/synth.hash
 	cp $(ECO_BUILD)/$(1)/orfs/results/asap7/jelep_fpu/base/1_2_yosys.v $$@
 	cp $(ECO_BUILD)/$(1)/orfs/reports/asap7/jelep_fpu/base/synth_stat.txt $(ECO_BUILD)/$(1)/synth_stat.txt
 
-# Make the change on the base database
+# Make the change on the revision's start database
 $(ECO_BUILD)/$(1)/$(1).odb: $(ECO_BUILD)/$(1)/change.hash
-	ECO_DB=$(abspath $(ECO_BASE_DB)) ECO_SPEF=$(abspath $(ECO_BASE_SPEF)) FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) \
-	    $(ECO_RUN) -log $(ECO_BUILD)/$(1)/$(1).log eco/$(1)/eco.tcl
+	ECO_REVISION=$(1) ECO_DB=$(abspath $(ECO_START_DB_$(1))) \
+	    ECO_SPEF=$(abspath $(or $(ECO_START_SPEF_$(1)),$(ECO_BASE_SPEF))) FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) \
+	    $(ECO_RUN) -log $(ECO_BUILD)/$(1)/$(1).log $(ECO_SCRIPT_$(1))
 
 # Route the changed nets and fill
 # The reports do not stop the stage, as in flow.mk. Sign-off judges the final database.
@@ -93,7 +128,7 @@ $(ECO_BUILD)/$(1)/$(1).odb: $(ECO_BUILD)/$(1)/change.hash
 $(ECO_BUILD)/$(1)/eco.odb: $(ECO_BUILD)/$(1)/route.hash
 	rm -f $(ECO_BUILD)/$(1)/eco_access_nets.txt
 	for attempt in 1 2 3 4 5; do \
-	    ECO_REVISION=$(1) ECO_DB=$(abspath $(ECO_BASE_DB)) FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) \
+	    ECO_REVISION=$(1) ECO_DB=$(abspath $(ECO_START_DB_$(1))) FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) \
 	        $(ECO_ROUTE_RUN) -log $(ECO_BUILD)/$(1)/eco_$$$$attempt.log eco/routing.tcl; \
 	    status=$$$$?; \
 	    [ $$$$status -eq 3 ] || break; \
@@ -156,3 +191,8 @@ $(1)-scan-shift: $(ECO_BUILD)/$(1)/final.odb
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call ECO_RULES,$(revision))))
+
+# See the patch step stop on a hunk that needs fuzz
+.PHONY: eco-patch-test
+eco-patch-test:
+	ECO_PATCH="$(ECO_PATCH)" bash scripts/patch_fuzz_test.sh eco/eco1/rtl.patch $(ECO_BUILD)/patch_test $(ECO_BASE_RTL)

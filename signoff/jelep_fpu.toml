@@ -1,6 +1,6 @@
 # Jelep-FPU sign-off configuration
 
-# Revisions base, eco1 and eco2 differ only in signoff/VARIANT.toml
+# Revisions base, eco1, eco2 and eco12 differ only in signoff/VARIANT.toml
 include = ["signoff/jelep_fpu.limits.toml", "signoff/power_sources.toml", "signoff/$variant.toml"]
 name = "jelep_fpu-$variant"
 patience = 4

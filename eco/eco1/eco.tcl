@@ -2,15 +2,19 @@
 
 set eco_db $::env(ECO_DB)
 set eco_spef $::env(ECO_SPEF)
+
+# Name the outputs after the revision
+# The change makes eco1 on the base's database and eco12 on eco2's.
+set revision [expr {[info exists ::env(ECO_REVISION)] ? $::env(ECO_REVISION) : "eco1"}]
 if {![info exists ::env(FLOW_DIR)]} {
     error "eco1: FLOW_DIR must name the folder for the edited database"
 }
 file mkdir $::env(FLOW_DIR)
 source [file join [file dirname [info script]] .. .. flow setup.tcl]
 
-# Open the base database at SS with its routed parasitics
+# Open the start database at SS with its routed parasitics
 # The loop is timed as the clock report times it, so that its slack compares with the base's.
-puts "eco1: reading $eco_db at SS"
+puts "eco1: making $revision, reading $eco_db at SS"
 flow_read_libraries SS
 read_db $eco_db
 source $platform_dir/setRC.tcl
@@ -84,7 +88,10 @@ proc register {name} {
 }
 
 # Return the net on a pin, before any buffers that drive it
-# Hold and repair buffers only delay a next state, so the new logic taps the net ahead of them.
+# Hold and repair buffers only delay a next state, so the new logic taps the net ahead of them. On
+# eco2's database the same holds for eco2's cells: its loads on the load_write_thread outputs and its
+# taps behind the load port's buffers stay as they are, and the new cells join the register's own
+# output net beside them.
 proc pin_net {inst pin} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -191,6 +198,13 @@ set fma_valid [true_output u_fma.out_valid]
 set div_valid [true_output u_div.out_valid]
 set div_fp [inverse_copy u_div.out_int]
 set load_valid [true_output u_load_list.load_write]
+
+# Log the loads on the returned thread's outputs before the change
+# eco2 also reads these registers, so on its database the nets carry eco2's loads as well.
+for {set bit 0} {$bit < 3} {incr bit} {
+    set net [inverse_output "u_load_list.load_write_thread\[$bit\]"]
+    puts "eco1: u_load_list.load_write_thread\[$bit\] drives [expr {[llength [$net getITerms]] - 1}] loads before the change"
+}
 foreach bit {5 6 7} {
     set thread_bit(fma,$bit,0) [inverse_copy "u_fma.out_tag\[$bit\]"]
     set thread_bit(fma,$bit,1) [true_output "u_fma.out_tag\[$bit\]"]
@@ -468,7 +482,7 @@ foreach inst [$block getInsts] {
         incr moved
     }
 }
-puts [format "eco1: %d cells added, %d moved, %d resized, %.2f%% of %d base cells; legalization moved a new cell at most %.1f um" \
+puts [format "eco1: %d cells added, %d moved, %d resized, %.2f%% of the start database's %d cells; legalization moved a new cell at most %.1f um" \
     $added $moved $resized [expr {100.0 * ($added + $moved) / $base_cells}] $base_cells \
     [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 
@@ -486,7 +500,7 @@ foreach inst [concat $added_insts [dict keys $upsized]] {
     }
 }
 estimate_parasitics -placement
-set kept_spef $::env(FLOW_DIR)/eco1_unchanged.spef
+set kept_spef $::env(FLOW_DIR)/${revision}_unchanged.spef
 set source [open $eco_spef]
 set kept [open $kept_spef w]
 set names {}
@@ -526,7 +540,7 @@ file delete $kept_spef
 puts "eco1: [dict size $changed] changed nets and [expr {$estimated - [llength $added_nets]}] others that the parasitics lack are timed on placement estimates"
 
 # List the nets that routing must redo
-set nets_file [open $::env(FLOW_DIR)/eco1_nets.txt w]
+set nets_file [open $::env(FLOW_DIR)/${revision}_nets.txt w]
 puts $nets_file [join [lsort [dict values $changed]] \n]
 close $nets_file
 
@@ -545,6 +559,17 @@ puts [format "eco1: priority next state slack %.1f ps, from %s" $priority_slack 
     [get_full_name [get_property $priority_path startpoint]]]
 report_checks -path_delay max -to $priority_pins -fields {fanout cap slew} -digits 1
 
+# Time the returned thread's registers to the priority registers
+# eco2 loads the same register outputs with its flag logic, so this path is reported on its own.
+set returned_thread [lmap bit {0 1 2} {get_cells [[register "u_load_list.load_write_thread\[$bit\]"] getName]}]
+set returned_path [lindex [find_timing_paths -from $returned_thread -to $priority_pins -path_delay max] 0]
+if {$returned_path eq ""} {
+    error "eco1: no path from load_write_thread to the priority registers"
+}
+set returned_slack [get_property $returned_path slack]
+puts [format "eco1: load_write_thread to priority slack %.1f ps, to %s" $returned_slack \
+    [get_full_name [get_property $returned_path endpoint]]]
+
 # Save the edited database and its netlist
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
@@ -554,7 +579,7 @@ foreach lib [[ord::get_db] getLibs] {
         }
     }
 }
-write_verilog -remove_cells $physical $::env(FLOW_DIR)/eco1.v
+write_verilog -remove_cells $physical $::env(FLOW_DIR)/$revision.v
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -563,7 +588,7 @@ foreach inst [$block getInsts] {
     }
 }
 set micron [$block getDbUnitsPerMicron]
-flow_save eco1 [list \
+flow_save $revision [list \
     [format "setup_wns_before_ps %.1f" $wns_before] \
     [format "setup_tns_before_ps %.1f" $tns_before] \
     [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]] \
@@ -579,4 +604,5 @@ flow_save eco1 [list \
     [format "head_gate_enable_setup_slack_ss_before_ps %.1f" $gate_before] \
     [format "head_gate_enable_setup_slack_ss_after_ps %.1f" $gate_after] \
     [format "priority_setup_slack_ss_ps %.1f" $priority_slack] \
-    "nets_to_route [dict size $changed]"]
+    [format "load_write_thread_to_priority_setup_slack_ss_ps %.1f" $returned_slack] \
+    "nets_to_route [dict size $changed]"] start_spef_and_placement_estimates
