@@ -78,9 +78,33 @@ revision_checks() {
         openroad -no_init -no_splash -exit -threads 1 scripts/cell_count.tcl
 }
 
-# Build each ECO revision from the base's final database, then sign it off
-# The two revisions are built side by side, each by a make of its own with THREADS threads, while
-# the base's own checks run beside them. Their detailed routes take turns (eco/eco.mk).
+# Start database of each ECO revision's step
+declare -A step_start=([eco1]=build/flow/final.odb [eco2]=build/flow/final.odb [eco12]=build/eco2/final.odb)
+
+# Checks of an ECO revision only: grid and macro freeze against the base, and the cells of its step
+# eco12's step is counted against eco2's final database, its start, and both steps together against
+# the base's.
+eco_checks() {
+    local revision=$1
+    run_check "grid_$revision" make grid-check GRID_CHECK_DB="build/$revision/final.odb"
+    run_check "step_$revision" env STEP_REPORT_DB="build/$revision/final.odb" \
+        STEP_REPORT_START="${step_start[$revision]}" STEP_REPORT_OUT="build/checks/step_$revision.rpt" \
+        openroad -no_init -no_splash -exit -threads 1 eco/step_report.tcl
+    if [ "${step_start[$revision]}" != build/flow/final.odb ]; then
+        run_check "step_${revision}_from_base" env STEP_REPORT_DB="build/$revision/final.odb" \
+            STEP_REPORT_START=build/flow/final.odb STEP_REPORT_OUT="build/checks/step_${revision}_from_base.rpt" \
+            openroad -no_init -no_splash -exit -threads 1 eco/step_report.tcl
+        # The newest revision also shows the grid check failing on a cut strap and a moved macro.
+        run_check "grid_fault_$revision" make grid-check-fault GRID_CHECK_DB="build/$revision/final.odb" \
+            GRID_FAULT_WORK="build/checks/grid_fault_$revision"
+    fi
+}
+
+# Build each ECO revision from its start database, then sign it off
+# eco1 and eco2 start from the base's final database and are built side by side, each by a make of
+# its own with THREADS threads, while the base's own checks run beside them. eco12 starts from eco2's
+# final database, so it is built after eco2's make has returned, in the same chain, and no make builds
+# eco2 beside eco2's own. The detailed routes of all revisions take turns (eco/eco.mk).
 build_revision() {
     local revision=$1
     echo "signoff: building $revision (log build/checks/build_$revision.log)"
@@ -96,6 +120,7 @@ build_revision() {
     fi
     echo "stage $revision $(( $(date +%s) - stage_start )) s" | tee -a build/checks/stage_times.txt
     revision_checks "$revision" "build/$revision"
+    eco_checks "$revision"
     echo "signoff: signoff run on $revision (log build/checks/signoff_$revision.log)"
     signoff run signoff/jelep_fpu.toml -D variant="$revision" --out "$SIGNOFF_OUT/$revision" -j "$THREADS" \
         $SIGNOFF_FLAGS >"build/checks/signoff_$revision.log" 2>&1
@@ -104,16 +129,25 @@ build_revision() {
     tail -n 20 "build/checks/signoff_$revision.log"
     echo "${verdict:-no verdict}" >"build/checks/verdict_$revision.txt"
 }
-rm -f build/checks/verdict_eco1.txt build/checks/verdict_eco2.txt
+rm -f build/checks/verdict_eco1.txt build/checks/verdict_eco2.txt build/checks/verdict_eco12.txt
 ( run_check xcheck make xcheck; revision_checks base build/flow ) &
 checks_pid=$!
 build_revision eco1 &
 eco1_pid=$!
-build_revision eco2 &
+(
+    build_revision eco2
+    if [ "$(cat build/checks/verdict_eco2.txt 2>/dev/null)" = "no build" ]; then
+        record build_eco12 FAIL
+        echo "signoff: eco12 is not built, since its start, eco2, has no build"
+        echo "no build" >build/checks/verdict_eco12.txt
+    else
+        build_revision eco12
+    fi
+) &
 eco2_pid=$!
 wait "$eco1_pid" "$eco2_pid" "$checks_pid"
 verdicts=()
-for revision in eco1 eco2; do
+for revision in eco1 eco2 eco12; do
     verdicts+=("$revision:$(cat "build/checks/verdict_$revision.txt" 2>/dev/null || echo no verdict)")
 done
 
