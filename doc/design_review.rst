@@ -232,6 +232,60 @@ A second review of the plan, by the same method, found three more cases.
      - Bench run ``wakeup``, which sweeps the load return of thread 1 over
        every cycle offset against thread 0's chain.
 
+Findings on the plan of the next stepping, eco12, which carries both
+changes, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R15
+     - Applying eco2's test patch and then eco1's rejects eco1's hunk on
+       the bench's run list, since both rewrite the same lines, and two
+       more hunks go in only with fuzz, which can place code on the wrong
+       lines without a message.
+     - serious
+     - eco12 has a test patch of its own, made against eco2's patched
+       bench, and eco1's and eco2's patches stay as released. Every patch
+       step runs ``patch -F0``.
+     - ``make eco-patch-test``, which changes the first context line of
+       eco1's RTL patch and sees the step refuse the hunk that fuzz 1
+       takes. The eco12 bench in CI and in sign-off.
+   * - R16
+     - The ECO stages took one start database and one set of parasitics
+       for every revision and saved under eco1's name, so eco12 would run
+       eco1's change on the base while its reference RTL carries eco2, and
+       a make of eco12 that depends on eco2's final database would rebuild
+       eco2 beside eco2's own make.
+     - serious
+     - Start database, parasitics, patches, hash inputs and output names
+       go by revision in ``eco/eco.mk``, and eco1's script names its
+       outputs after the revision. eco12's start is hashed but is no make
+       target, and ``make signoff`` builds eco12 only after eco2's build
+       has returned.
+     - eco12's change on eco2's final database, then ``equiv`` and
+       ``rtl`` in its sign-off. eco1 built from the same script on the
+       base in the same run.
+   * - R17
+     - Checked only against eco2, two steps of 2.2% and 1.0% would each
+       pass the 3% bound while the delivered database differs from the
+       frozen base by 3.2%. The grid of eco1 and eco2 was never compared
+       with the base.
+     - serious
+     - ``[frozen]`` of eco12 starts from the base's final database with the
+       union of both steps' exceptions, and its goal bounds both steps'
+       added and moved cells at 3% of the base's standard cells. The step
+       report gives this step's share against eco2 beside it. The grid and
+       macro check compares every ECO revision with the base.
+     - eco12's sign-off goal. ``make grid-check`` on eco1, eco2 and eco12
+       in ``make signoff``, and ``make grid-check-fault``, which sees the
+       check fail on a cut strap and on a moved macro.
+
 The reviewers also worked through these points and found them sound: the
 outline (about 193 um by 129 um at 46%), the two macro rows (about 107 um each
 beside the 39 um keep-out), the pin count of each edge, the port budgets
@@ -322,3 +376,31 @@ reviews. Each is listed with the run that showed it and what became of it.
      - One divider mutant (line 572) survives the bench.
      - Listed in the Verification document.
      - ``signoff run --only mutants``
+   * - W9
+     - The base's setup margin at SS in ``func`` is held by paths from
+       ``op_code[1]`` to the clock-gate enables of the op-queue slots and
+       integer operand slots (``thread[7].u_op_queue.slot[2].u_gate``,
+       ``u_int_slot.thread[1].u_gate`` and others, +0.1 to +4.9 ps). Each
+       passes an ``HB4xp67`` hold cell (78 ps) and a hold ``BUFx4`` at the
+       port, put there for the hold of late-clocked registers on the same
+       input, while the gates' clock pins arrive about 130 ps before the
+       reference register (192 against 323 ps).
+     - None in the released base. At the next respin of the base, put the
+       hold delay on the branches to the late registers only, or give the
+       input one buffer for each class of sink, so that the early gate
+       enables see no hold delay.
+     - signoff-5, setup report at SS in ``func``
+   * - W10
+     - The timing fix repairs hold at FF on ``route.spef`` after the setup
+       and shift sessions have changed the netlist. 24 nets (among them the
+       hold cells on ``op_code[1]`` and ``op_rm[2:0]``) are then named in
+       the parasitics with pins they no longer have (STA-1651) and are
+       timed without their wires, and the hold figure that it printed
+       (-34.9 ps in a clean build of release 1.0) was read on wire-load
+       estimates.
+     - The figures read without parasitics are no longer printed, and each
+       stage's report names the parasitics it is read on. The repair itself
+       is kept as released, since a change would alter the base. At the
+       next respin of the base, extract the sized and shift-repaired
+       netlist before the hold repair.
+     - signoff-5, timing-fix log
