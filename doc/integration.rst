@@ -26,6 +26,55 @@ database (the ``[frozen]`` table of ``signoff/eco1.toml`` and
 in this document therefore hold for all three revisions. The register
 differences are given in the Interface document, section ECO revisions.
 
+Release 1.1 adds ``eco12``, the next stepping, which carries both changes.
+It is built on eco2's final database with eco1's change on top, and its
+sign-off holds it to the base's final database in the same way
+(``signoff/eco12.toml``). The grid and macro check also compares its power
+grid, supply pins and macros with the base's. Its figures come from the
+release-1.1 run and are given in the run record "Release 1.1 run,
+signoff-6", so take them from there and not from the tables below, which
+hold for the base.
+
+ECO revision eco12
+------------------
+
+eco12 is the stepping that would ship once the writeback priority is
+approved. Until then eco1 and eco2 stay released as in release 1.0, and
+the repository still builds both of them. Use eco12's own views, because
+its port timing and netlist differ from those of eco1 and eco2.
+
+eco12 has the same ports as the other revisions. At the registers and in
+the order of results it differs from eco1 and eco2 as follows, and the
+Interface document, section Revision eco12, both changes, gives the rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Against
+     - Same in eco12
+     - Different in eco12
+   * - eco2
+     - Register map, ERROR_STATUS bits 11:8 (LOAD_BACKPRESSURE and its
+       thread) and their clear under ``s_axi_wstrb[1]``
+     - Order of one bank's two results, which follows the writeback
+       priority of eco1
+   * - eco1
+     - Order of one bank's two results, and the latencies of the Interface
+       document, section Performance
+     - ERROR_STATUS bits 11:8, which read 0 in eco1, and the register bus
+       reads ``s_axi_wdata[8]`` and ``s_axi_wstrb[1]``
+
+Note that a result that loses its bank to a needed result can keep its
+thread's writeback queue full for one more cycle than in eco2. For the same
+traffic, ``load_ready`` can therefore be low in cycles in which it is high
+in eco2, and LOAD_BACKPRESSURE can be set where eco2 would not set it. Do
+not compare back-pressure events between the two steppings.
+
+``make eco12`` needs eco2's final database and parasitics in
+``build/eco2/``, so build eco2 first. ``make signoff`` builds eco12 after
+eco2 has returned.
+
 Pins
 ----
 
@@ -326,7 +375,8 @@ than 500 ps after the mean clock arrival fails timing. The worst output is
 ``shift`` mode.
 
 Hold inside the block has little margin at FF: +5.2 ps in the base and eco2
-and +5.0 ps in eco1, in the sign-off of the block alone. The Liberty views
+and +5.0 ps in eco1, in the sign-off of the block alone. eco12's figure is
+in the run record "Release 1.1 run, signoff-6". The Liberty views
 time only the boundary. Time the core flat at FF as well, with the block's
 netlist and SPEF, and check hold inside the block there, because the slew
 that your tree gives the ``clk`` pin changes the delays of the block's own
@@ -540,9 +590,10 @@ Views
 
 Each revision is handed over with its own views, built by the repository's
 Makefile from that revision's final database. ``make views`` builds the base
-revision's views in ``build/flow/views/``, and ``make eco1-views`` and
-``make eco2-views`` build those of the ECO revisions in
-``build/eco1/views/`` and ``build/eco2/views/``.
+revision's views in ``build/flow/views/``, and ``make eco1-views``,
+``make eco2-views`` and ``make eco12-views`` build those of the ECO
+revisions in ``build/eco1/views/``, ``build/eco2/views/`` and
+``build/eco12/views/``. Every revision has the same files, named as below.
 
 .. list-table::
    :header-rows: 1
@@ -578,5 +629,6 @@ revision's views in ``build/flow/views/``, and ``make eco1-views`` and
 Each revision's sign-off also proves its final netlist equivalent to its own
 RTL, the base's to the frozen RTL and each ECO revision's to the patched copy,
 with ``scan_en`` held low. For the base this proof passed in signoff-3, and
-for each ECO revision (6 of 6 items for ``equiv`` and for ``rtl``) in its
-sign-off run.
+for eco1 and eco2 (6 of 6 items for ``equiv`` and for ``rtl``) in their
+sign-off runs. eco12's netlist is proved against its copy with both patches,
+and the result is in the run record "Release 1.1 run, signoff-6".

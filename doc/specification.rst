@@ -1169,15 +1169,49 @@ enable reaches its clock gate over a long wire from a ``NAND2x1``. The
 script upsizes that driver to ``NAND2x2`` and taps the enable with a buffer
 placed at the driver, so the clock gate gains slack. The figures of the
 first run on the routed database are in the run record "Writeback priority
-ECO on the routed base".
+ECO on the routed base". The same script makes eco12 on eco2's database, as
+described under `Revision eco12, both changes`_.
 
 ECO revisions
 -------------
 
-Each ECO revision is made by a script on the base revision's final
-database, so the base RTL, constraints and scripts stay as they are and
-``make`` still builds the base. ``make eco2`` (``make eco1`` alike) runs
-these steps in ``build/eco2``.
+Each ECO revision is made by a change script on a routed final database,
+so the base RTL, constraints and scripts stay as they are and ``make`` still
+builds the base. eco1 and eco2 start from the base's final database and
+carry one change each. eco12, the next stepping (release 1.1), starts from
+eco2's final database and carries both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 27 18 20
+
+   * - Revision
+     - Start database
+     - RTL patches, in order
+     - Change script
+     - Sign-off name
+   * - eco1
+     - ``build/flow/final.odb``
+     - ``eco/eco1/rtl.patch``
+     - ``eco/eco1/eco.tcl``
+     - ``jelep_fpu-eco1``
+   * - eco2
+     - ``build/flow/final.odb``
+     - ``eco/eco2/rtl.patch``
+     - ``eco/eco2/eco.tcl``
+     - ``jelep_fpu-eco2``
+   * - eco12
+     - ``build/eco2/final.odb``
+     - ``eco/eco2/rtl.patch``, ``eco/eco1/rtl.patch``
+     - ``eco/eco1/eco.tcl``
+     - ``jelep_fpu-eco12``
+
+``make eco1``, ``make eco2`` and ``make eco12`` run the steps below in
+``build/eco1/``, ``build/eco2/`` and ``build/eco12/``. ``make eco12-synth``
+runs the synthesis alone and ``make eco12-views`` builds the hand-off views,
+and the targets of eco1 and eco2 are named alike. Each revision is signed
+off with its own variant of the sign-off configuration (for example
+``-D variant=eco12``), under the name given in the table.
 
 .. list-table::
    :header-rows: 1
@@ -1186,18 +1220,22 @@ these steps in ``build/eco2``.
    * - Step
      - Work
    * - RTL
-     - Copies the RTL, applies ``eco/eco2/rtl.patch`` and writes a
-       ``design.json`` that names the copy. A bench patch, where the revision
-       has one, is applied to a copy of the bench in the same way
+     - Copies the RTL, applies the revision's RTL patches in the order
+       given above and writes a ``design.json`` that names the copy. The
+       revision's bench patches are applied to a copy of the bench in the
+       same way. Every patch is applied with no fuzz, because a hunk that
+       applies only with fuzz can land on the wrong lines, so such a hunk
+       stops the step
    * - Synthesis
      - Synthesizes the patched copy with the base's settings. This netlist is
        the reference of the equivalence proof
    * - Change
-     - ``eco/eco2/eco.tcl`` reads the base's final database, finds the
-       registers, ports and nets that it needs by name, adds and connects
-       the new cells, and legalizes them with every base cell locked
+     - The change script reads the start database, finds the registers,
+       ports and nets that it needs by name, adds and connects the new
+       cells, and legalizes the new and resized cells with every other cell
+       locked
    * - Routing
-     - ``eco/routing.tcl`` compares the changed database with the base, routes
+     - ``eco/routing.tcl`` compares the changed database with its start, routes
        every net whose pins changed, globally and then in detail, and fills
        the rows
    * - Timing fix
@@ -1209,6 +1247,11 @@ these steps in ``build/eco2``.
    * - Final
      - The base's final stage, Liberty views and hand-off views, run on the
        revision's database
+
+eco12's start database is not a make target, so ``make eco12`` never builds
+eco2. Build eco2 first, and do not run a make of eco2 while eco12 is being
+built. ``make signoff`` builds eco1 beside a chain of eco2 and then eco12,
+and the detailed routes of all revisions take turns under one lock.
 
 A new register joins the clock leaf and the scan chain of the nearest base
 register of the same clock. It takes that register's leaf, scan enable and
@@ -1281,6 +1324,76 @@ that they miss hold by up to 19 ps at FF. Each of those D inputs therefore
 has an ``HB4xp67`` in front of it, and the event register an ``HB2xp67`` for
 the 2 ps that ``load_valid`` misses in ``func``.
 
+Revision eco12, both changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+eco12 has the writeback priority of eco1 and the back-pressure flag of eco2.
+It starts from eco2's routed final database with its parasitics
+(``build/eco2/views/jelep_fpu.spef``). Its RTL is eco2's patched copy with
+eco1's RTL patch on top. Its bench is eco2's patched bench with a bench
+patch of eco12's own (``eco/eco12/tb.patch``), because eco1's and eco2's
+bench patches rewrite the same lines, and it adds the run
+``priority_backpressure`` to the base's run list. Every patch is applied
+with no fuzz. The change is eco1's script as it stands, which names its
+outputs after the revision (``build/eco12/eco12.odb``).
+
+The behaviour of the two changes together is given in the Interface
+document, section Revision eco12, both changes. Neither change is altered to
+fit the other, and they share no register. They meet only through the
+writeback queues, where a result that loses its bank to a needed result can
+keep its queue full for one more cycle and so set LOAD_BACKPRESSURE.
+
+On eco2's database, eco1's script leaves eco2's cells as they are.
+
+* eco2's flag logic and the priority logic both read the registered thread
+  of the load return, ``u_load_list.load_write_thread``. The new cells join
+  each register's own output net, ahead of any buffer, beside eco2's loads.
+  eco2's loads on those outputs and its taps behind the load port's buffers
+  are neither moved nor reconnected. The script logs the number of loads on
+  each of the three bits before the change.
+* Legalization locks every cell of the start that the change neither adds
+  nor upsizes, eco2's cells included.
+* Because both changes load ``load_write_thread``, the script reports the
+  setup slack at SS from those registers to the bank arbiters' priority
+  registers on its own (``load_write_thread_to_priority_setup_slack_ss_ps``),
+  beside the loop and head-gate enable slack that it reports for eco1.
+* The script counts its added, moved and resized cells against its start,
+  which for eco12 is eco2's final database.
+
+eco12's sign-off compares its final database with the base's final
+database, which is the netlist freeze, and not with eco2's. It keeps the
+base's ports, pins, pin order, outline, clock tree and placement, with the
+exceptions of both steps: eco2's new registers on existing clock leaves,
+the four tie cells of ERROR_STATUS bits 11:8 that give way to the new
+read-data registers, the head-gate enable driver that eco1's change
+upsizes (``_83867_``), and the cells that the timing fixes resized and
+legalization shifted to fit. Two goals cover both steps together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Goal, eco12 against the base's final database
+     - Bound
+   * - Added and moved standard cells of both steps, as a share of the
+       base's standard cells
+     - at most 3%
+   * - Moved cells that were not resized
+     - 0
+
+Checked against eco2 alone, two steps could each pass the 3% bound while
+the delivered database differs from the base by more (Design review,
+finding R17). The step report (``eco/step_report.tcl``) gives this step's
+share against eco2's final database (``build/checks/step_eco12.rpt``)
+beside the count of both steps against the base
+(``build/checks/step_eco12_from_base.rpt``). The grid and macro check
+compares eco12's power grid, supply pins and macros with the base's, and
+``make signoff`` also runs the check's fault target on eco12.
+
+The figures of eco12's change, routing, timing fix and sign-off come from
+the release-1.1 run and are given in the run record "Release 1.1 run,
+signoff-6".
+
 Verification
 ------------
 
@@ -1296,7 +1409,8 @@ The bench runs that cover each review finding are listed in the Design review
 document.
 
 Sign-off is the machine's ``signoff`` command, configured for this block in
-``signoff/``. It runs the testbench on the RTL and the netlists, equivalence,
+``signoff/`` with one variant for each revision (base, eco1, eco2 and
+eco12). It runs the testbench on the RTL and the netlists, equivalence,
 timing, the layout checks and IR drop. The project's own short scripts cover
 the scan shift simulation through every chain, a four-state simulation in
 which no control output is unknown after reset, and the targets that the
