@@ -236,6 +236,16 @@ estimates.
      - 0
      - 7,652.8, 7,755.6, 7,665.7 (final)
      - `One make signoff of the three revisions <signoff_4.rst>`_
+   * - signoff-6
+     - 8b70b76
+     - ``make signoff`` of the four revisions (base, eco1, eco2, eco12) from a clean checkout for release 1.1, in progress: base through its route and the timing fix's sizing, figures equal to signoff-5
+     - -0.0 (global route estimates, as signoff-5)
+     - 0.0
+     - n/a
+     - 0
+     - 0
+     - 7,012
+     - `Release 1.1 run <signoff_6.rst>`_
 
 Cell area is the standard-cell area after scan replacement, which sets the
 outline. Trial synthesis gives the range over the five depths before scan.

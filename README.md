@@ -46,6 +46,18 @@ reset pins are now synchronized on assertion as well as release (design
 review R12, commit 4cf1065), and the whole flow ran again on it. The ECO
 revisions change the RTL only through the patches in `eco/`.
 
+## Releases
+
+| Release | Commit | Signed off by | Revisions | Changes from the previous release |
+| --- | --- | --- | --- | --- |
+| 1.0 (tag `v1.0`) | b0fa56e | run signoff-5, `make signoff` and `signoff run --release` on each revision ([runs/signoff_4.rst](runs/signoff_4.rst)) | base, eco1, eco2 | first release |
+| 1.1 | not yet released | run signoff-6, `make signoff` from a clean checkout, begun at 8b70b76 and still running ([runs/signoff_6.rst](runs/signoff_6.rst)) | base, eco1, eco2, eco12 | revision eco12 with both changes; the ECO stages take start, patches and outputs by revision and apply patches with no fuzz; grid and macro freeze check and step report on every ECO revision; flow reports name their parasitics and leave out figures read without them (the base's layout is unchanged) |
+
+The base, eco1 and eco2 build in release 1.1 from the same RTL, constraints,
+patches and timing-fix steps as in release 1.0. Release 1.1 stands only once
+signoff-6 gives SIGNOFF PASS on all four revisions, and `signoff/pending`
+lists what is still open.
+
 ## Targets and results
 
 Each column is one revision, every figure from run signoff-5 (begun at
@@ -127,11 +139,11 @@ Icarus Verilog (the four-state and scan checks), Python 3 and ImageMagick
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command: lock, design, bench, mutants and coverage, each ECO revision's design, bench and mutants, the flow through global placement, the floorplan check and the early sign-off run (about 11 minutes on 8 threads) |
+| `make ci` | the test command: lock, design, bench, mutants and coverage, eco1's and eco2's design, bench and mutants, eco12's design and bench, the patch step's fuzz test, the flow through global placement, the floorplan check and the early sign-off run |
 | `make place` | synthesis, floorplan, power grid, scan, global placement and placement into `build/flow/` |
 | `make cts`, `make route`, `make timing-fix` | the clock tree with the scan chains in clock-tree order, routing with fill, and the post-route timing fix on the extracted routed database |
 | `make final`, `make views` | the final database and GDS, then the hand-off views in `build/flow/views/`: GDS, LEF with the keep-out open, netlist, Liberty at SS and FF (one session a corner, no driving cell on the clock), SPEF for SS and FF (one extraction, since the kit has one rule set) and SDC for `func` and `shift` |
-| `make signoff` | the base and both ECO revisions from a clean checkout to GDS and views, then `signoff run` on each and the project's own checks on each final database (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). The ECO revisions are built side by side, one detailed route at a time. A stopped run is resumed by the same command in the same checkout |
+| `make signoff` | the base and the three ECO revisions from a clean checkout to GDS and views, then `signoff run` on each and the project's own checks on each final database, the grid check and step report on each ECO revision (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). eco1 is built beside the chain of eco2 then eco12, one detailed route at a time. A stopped run is resumed by the same command in the same checkout |
 | `make bench`, `make coverage`, `make mutants` | the testbench runs, coverage and mutants under `signoff` |
 | `make test-wbdepth` | the writeback-race run at depths 2, 4 and 6 |
 | `make cases`, `make model-test` | regenerate the cases, run the model's self-test |
@@ -144,7 +156,24 @@ Icarus Verilog (the four-state and scan checks), Python 3 and ImageMagick
 | `make eco1`, `make eco2` | an ECO revision on the base's final database: patched RTL, the change, routing of the changed nets, the base's timing fix, final database and GDS in `build/eco1/` or `build/eco2/` (`ECO_BASE_DB` names another start) |
 | `make eco1-synth`, `make eco1-views` | the patched RTL's synthesis, the reference of the equivalence proof, and the revision's hand-off views (`eco2` alike) |
 | `make eco2-report`, `make eco2-scan-shift` | the revision's new cells' slack and clock-leaf skew, and the shift simulation on its final database |
+| `make eco12`, `make eco12-synth`, `make eco12-views` | the next stepping with both changes on eco2's final database in `build/eco12/`: eco2's RTL with eco1's patch on top, eco1's change script, routing, timing fix, final database, GDS and views. It needs eco2's build first, and `make signoff` builds it after eco2 has returned |
+| `make grid-check GRID_CHECK_DB=build/eco1/final.odb`, `make grid-check-fault` | the power grid, supply pins and macros of an ECO revision against the base's final database, and the same check seen to fail on a cut strap and a moved macro ([runs/grid_check.rst](runs/grid_check.rst)) |
+| `make eco-patch-test` | the ECO patch step seen to stop on a hunk that needs fuzz |
 | `make power-sources`, `make early-ir` | write the IR-drop feed points, estimate the drop on the placed block |
+
+Where each check runs:
+
+| Check | `make ci` | `make signoff` |
+| --- | --- | --- |
+| lock, design, bench of base, eco1, eco2 and eco12 | yes | yes, in each revision's full `signoff run` |
+| mutants of base, eco1 and eco2 | yes | yes |
+| mutants of eco12 | no, they do not fit in CI's 20 minutes beside the others | yes, in eco12's `signoff run` |
+| coverage of the base | yes | yes |
+| ECO patch step on a hunk that needs fuzz | yes | no |
+| flow through global placement, floorplan check, early sign-off | yes | the whole flow and the full sign-off |
+| grid and macro check, step report | no | on eco1, eco2 and eco12, and the grid check's bad copies on eco12 |
+| scan shift, clock report, floorplan check, cell count | no | on every revision's final database |
+| four-state reset simulation | no | on the base's RTL |
 
 `.ci/run` checks that the tools are installed and calls `make ci`. Each flow
 stage reruns when the content of its inputs changes. Set `THREADS` to pin
