@@ -26,7 +26,9 @@ ECO_RTL_PATCHES_eco12 = eco/eco2/rtl.patch eco/eco1/rtl.patch
 ECO_TB_PATCHES_eco1 = eco/eco1/tb.patch
 ECO_TB_PATCHES_eco2 = eco/eco2/tb.patch
 ECO_TB_PATCHES_eco12 = eco/eco2/tb.patch eco/eco12/tb.patch
-ECO_RUNS_eco12 = +test=priority_backpressure
+# The sign-off bench takes twelve runs at most, and the base has twelve, so eco12's interaction phase
+# runs inside wbdepth after the priority phase. A revision can still add runs here.
+ECO_RUNS_eco12 =
 ECO_SCRIPT_eco1 = eco/eco1/eco.tcl
 ECO_SCRIPT_eco2 = eco/eco2/eco.tcl
 ECO_SCRIPT_eco12 = eco/eco1/eco.tcl
