@@ -13,12 +13,18 @@ bench_pid=$!
 
 # Start each ECO revision's design, bench and mutants on its patched copy
 eco_pids=""
-for revision in eco1 eco2; do
+for revision in eco1 eco2 eco12; do
     echo "ci: $revision design, bench and mutants (log build/ci/$revision.log)"
     ( make "$revision-rtl" && signoff run signoff/jelep_fpu.toml -D variant="$revision" \
         --only design,bench,mutants --out "build/signoff/ci_$revision" -j 2 ) >"build/ci/$revision.log" 2>&1 &
     eco_pids="$eco_pids $revision:$!"
 done
+
+# See the ECO patch step stop on a hunk that needs fuzz
+echo "ci: ECO patch step on a hunk that needs fuzz (log build/ci/patch_test.log)"
+make eco-patch-test >build/ci/patch_test.log 2>&1
+patch_status=$?
+tail -n 2 build/ci/patch_test.log
 
 # Run the flow to scan replacement
 echo "ci: flow through scan replacement (log build/ci/flow.log)"
@@ -68,11 +74,11 @@ done
 
 # Judge
 verdict=0
-for pair in "bench:$bench_status" $eco_statuses "flow:$flow_status" "floorplan:$floorplan_status" "early:$early_status"; do
+for pair in "bench:$bench_status" $eco_statuses "patch_test:$patch_status" "flow:$flow_status" "floorplan:$floorplan_status" "early:$early_status"; do
     echo "ci: ${pair%%:*} exit ${pair#*:}"
     [ "${pair#*:}" -eq 0 ] || verdict=1
 done
-grep -q "SIGNOFF FAIL\|SIGNOFF ERROR" build/ci/bench.log build/ci/eco1.log build/ci/eco2.log build/ci/early.log 2>/dev/null \
+grep -q "SIGNOFF FAIL\|SIGNOFF ERROR" build/ci/bench.log build/ci/eco1.log build/ci/eco2.log build/ci/eco12.log build/ci/early.log 2>/dev/null \
     && verdict=1
 if [ "$verdict" -eq 0 ]; then echo "ci: PASS"; else echo "ci: FAIL"; fi
 exit "$verdict"

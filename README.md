@@ -139,7 +139,7 @@ Icarus Verilog (the four-state and scan checks), Python 3 and ImageMagick
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command: lock, design, bench, mutants and coverage, eco1's and eco2's design, bench and mutants, eco12's design and bench, the patch step's fuzz test, the flow through global placement, the floorplan check and the early sign-off run |
+| `make ci` | the test command: lock, design, bench, mutants and coverage, each ECO revision's design, bench and mutants, the patch step's fuzz test, the flow through global placement, the floorplan check and the early sign-off run |
 | `make place` | synthesis, floorplan, power grid, scan, global placement and placement into `build/flow/` |
 | `make cts`, `make route`, `make timing-fix` | the clock tree with the scan chains in clock-tree order, routing with fill, and the post-route timing fix on the extracted routed database |
 | `make final`, `make views` | the final database and GDS, then the hand-off views in `build/flow/views/`: GDS, LEF with the keep-out open, netlist, Liberty at SS and FF (one session a corner, no driving cell on the clock), SPEF for SS and FF (one extraction, since the kit has one rule set) and SDC for `func` and `shift` |
@@ -166,8 +166,7 @@ Where each check runs:
 | Check | `make ci` | `make signoff` |
 | --- | --- | --- |
 | lock, design, bench of base, eco1, eco2 and eco12 | yes | yes, in each revision's full `signoff run` |
-| mutants of base, eco1 and eco2 | yes | yes |
-| mutants of eco12 | no, they do not fit in CI's 20 minutes beside the others | yes, in eco12's `signoff run` |
+| mutants of base, eco1, eco2 and eco12 | yes | yes |
 | coverage of the base | yes | yes |
 | ECO patch step on a hunk that needs fuzz | yes | no |
 | flow through global placement, floorplan check, early sign-off | yes | the whole flow and the full sign-off |
