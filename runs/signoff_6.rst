@@ -45,6 +45,12 @@ faster than signoff-5's:
    * - route, whole stage
      - 16,147
      - 5,602
+   * - timing-fix
+     - 5,988 when resumed
+     - 2,311
+   * - final (database, GDS)
+     - 304
+     - 143
 
 Every figure that the stages printed so far equals signoff-5's. The detailed
 route read the same marker counts in its first two iterations and ended with
@@ -69,12 +75,87 @@ without wires, and gives the cells it added instead::
     fix_shift: routed hold -0.4 ps at FF in shift, read on route.spef
     fix_shift: 5 scan-input delay cells and 7 hold cells added
 
+Worst paths of the base
+-----------------------
+
+The base's final database was written after 9,041 s, and every own check of
+the base passed (scan shift, floorplan, clock reports at SS and FF, cell
+count, four-state reset). The five worst setup paths at SS in ``func``, read
+by ``scripts/worst_paths.py`` from ``signoff``'s own report
+(``timing/func/SS/setup.rpt`` of the base), all start at ``op_code[1]`` and
+end at clock-gate enables, and cell delay dominates each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Cell, wire, macro (ps)
+     - Start, end
+     - Unit
+   * - +0.1
+     - 398.0, 1.0, 0
+     - ``op_code[1]``, ``thread[7].u_op_queue.slot[2].u_gate.u_gate``
+     - input port to op queue
+   * - +0.7
+     - 389.8, 4.7, 0
+     - ``op_code[1]``, ``u_int_slot.thread[1].u_gate.u_gate``
+     - input port to integer slots
+   * - +2.7
+     - 395.7, 4.3, 0
+     - ``op_code[1]``, ``u_int_slot.thread[0].u_gate.u_gate``
+     - input port to integer slots
+   * - +3.8
+     - 387.6, 4.6, 0
+     - ``op_code[1]``, ``u_int_slot.thread[6].u_gate.u_gate``
+     - input port to integer slots
+   * - +4.9
+     - 401.3, 2.1, 0
+     - ``op_code[1]``, ``thread[0].u_op_queue.slot[0].u_gate.u_gate``
+     - input port to op queue
+
+The worst hold path at FF is the same in ``func`` and ``shift``:
+``u_fma.x3_tag[7]$_DFF_P_`` to ``u_fma.x4_tag[7]$_DFF_P_`` in the FMA, at
++5.2 ps, with 35.7 ps of cell delay.
+
+The worst setup path shows what holds the base's margin (design review,
+weakness W9). Its input delay counts from the reference register's clock
+(323 ps), while the clock gate's own clock pin arrives at 192 ps, and the
+input passes a hold cell and a hold buffer that were put at the port for
+registers clocked later on the same input::
+
+    0.5000    0.8234 v input external delay
+    0.0017    0.8252 v op_code[1] (in)
+    0.0779    0.9031 v hold13019/Y (HB4xp67_ASAP7_75t_L)
+    0.0294    0.9325 v hold12134/Y (BUFx4_ASAP7_75t_SL)
+    0.0232    0.9556 v input10158/Y (BUFx3_ASAP7_75t_SL)
+    0.0319    0.9875 v fanout11559/Y (BUFx10_ASAP7_75t_SL)
+    ...
+    0.0010    1.2224 ^ thread[7].u_op_queue.slot[2].u_gate.u_gate/ENA (ICGx1_ASAP7_75t_L)
+    0.0004    1.3035 ^ thread[7].u_op_queue.slot[2].u_gate.u_gate/CLK (ICGx1_ASAP7_75t_L)
+              0.0001   slack (MET)
+
+The 107 ps of the two hold cells are more than the whole margin. A next
+respin of the base would put the hold delay only on the branches to the
+late-clocked registers, or give ``op_code`` one input buffer for each class
+of sink, so that the early gate enables see none of it. The released base is
+not changed in this release.
+
+``scripts/worst_paths.py`` stops with ``FAIL`` on a file with no path and on
+a path without its slack line (both were tried).
+
 Status
 ------
 
-At the time of this record the base was in its timing fix. The ECO
-revisions, the four sign-off runs, the project checks on the final
-databases and the ``--record`` update of ``runs/signoff.csv`` had not run,
-so release 1.1 is not yet signed off, and ``signoff/pending`` says so. The
-run resumes in the same checkout and build folder, where every finished
-stage keeps its hash stamp.
+At 17:12 UTC, while eco1 and eco2 were in their routes and before eco12's
+build had begun, the checkout was pulled to commit 3368f38. Its changes
+from 8b70b76 touch only eco12's bench patch and run list, CI, the documents
+and ``signoff/pending``, none of them an input of a base, eco1 or eco2
+stage. eco12's RTL step then found ``eco/eco12/tb.patch``, which did not
+exist at 8b70b76.
+
+At the time of this record the base's sign-off was running, and eco1 and
+eco2 were in their routes. eco12's build, the sign-off of the ECO
+revisions, their project checks and the ``--record`` update of
+``runs/signoff.csv`` had not run, so release 1.1 is not yet signed off, and
+``signoff/pending`` says so. The run resumes in the same checkout and build
+folder, where every finished stage keeps its hash stamp.
