@@ -143,6 +143,26 @@ not changed in this release.
 ``scripts/worst_paths.py`` stops with ``FAIL`` on a file with no path and on
 a path without its slack line (both were tried).
 
+ECO changes
+-----------
+
+eco1's change script now takes its output names from the revision and
+finds what it changes by query. On the base's final database it made
+exactly eco1-2's change, with the same cells added, moved and resized, the
+same loop slack and the same nets to route::
+
+    eco1: making eco1, reading .../build/flow/final.odb at SS
+    eco1: 845 cells added, 1 moved, 8 resized, 1.45% of the start database's 58506 cells; legalization moved a new cell at most 6.7 um
+    loop_setup_slack_ss_before_ps 100.4
+    loop_setup_slack_ss_after_ps 92.8
+    priority_setup_slack_ss_ps 65.9
+    load_write_thread_to_priority_setup_slack_ss_ps 69.1
+    nets_to_route 1341
+
+On the base, ``u_load_list.load_write_thread`` bits 0 to 2 drive 5, 2 and 3
+loads before the change. The figures of eco1's change are read on the start
+database's parasitics, with placement estimates for the changed nets.
+
 Status
 ------
 
