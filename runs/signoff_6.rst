@@ -143,6 +143,20 @@ not changed in this release.
 ``scripts/worst_paths.py`` stops with ``FAIL`` on a file with no path and on
 a path without its slack line (both were tried).
 
+Sign-off of the base
+--------------------
+
+``signoff run`` on the base gave the same verdict and figures as
+signoff-5, and ``--record`` left ``runs/signoff.csv`` unchanged::
+
+    SIGNOFF PASS jelep_fpu-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup_slack_func_SS_ns 7.1e-05
+    hold_slack_func_FF_ns 0.005221
+    hold_slack_shift_FF_ns 0.005221
+    placed_cells 59548
+    wire_length_um 513207.151
+    ir_drop_pct 1.544 (estimate, typical-only macro model)
+
 ECO changes
 -----------
 
@@ -170,12 +184,14 @@ At 17:12 UTC, while eco1 and eco2 were in their routes and before eco12's
 build had begun, the checkout was pulled to commit 3368f38. Its changes
 from 8b70b76 touch only eco12's bench patch and run list, CI, the documents
 and ``signoff/pending``, none of them an input of a base, eco1 or eco2
-stage. eco12's RTL step then found ``eco/eco12/tb.patch``, which did not
-exist at 8b70b76.
+stage. eco12's RTL step, which had not begun, needs ``eco/eco12/tb.patch``, which
+did not exist at 8b70b76.
 
-At the time of this record the base's sign-off was running, and eco1 and
-eco2 were in their routes. eco12's build, the sign-off of the ECO
-revisions, their project checks and the ``--record`` update of
-``runs/signoff.csv`` had not run, so release 1.1 is not yet signed off, and
-``signoff/pending`` says so. The run resumes in the same checkout and build
-folder, where every finished stage keeps its hash stamp.
+At the time of this record, 4 h after the start, the base was signed off
+and its own checks had passed. eco2 was in its timing fix's detailed route
+and eco1 was extracting its routed database for its own timing fix. eco12's build, the sign-off of the ECO
+revisions, their project checks and the grid check had not run, so release
+1.1 is not yet signed off, and ``signoff/pending`` says so. The run resumes
+in the same checkout and build folder, where every finished stage keeps its
+hash stamp. If that folder is lost, the run starts again from a clean
+checkout.
