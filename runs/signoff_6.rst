@@ -177,6 +177,13 @@ On the base, ``u_load_list.load_write_thread`` bits 0 to 2 drive 5, 2 and 3
 loads before the change. The figures of eco1's change are read on the start
 database's parasitics, with placement estimates for the changed nets.
 
+eco2 was built after 16,150 s from the start. Its timing fix made exactly
+signoff-5's fix (2 cells added, 19 resized, 0 moved, 49 nets rerouted, no
+marker), and its scan shift and floorplan checks passed. In this run's
+``scripts/signoff.sh`` eco12's build waits for eco2's sign-off as well as
+its build, which puts eco2's whole sign-off on the path to eco12. The script
+of the next commit starts eco12's build as soon as eco2's make has returned.
+
 Status
 ------
 
@@ -187,9 +194,9 @@ and ``signoff/pending``, none of them an input of a base, eco1 or eco2
 stage. eco12's RTL step, which had not begun, needs ``eco/eco12/tb.patch``, which
 did not exist at 8b70b76.
 
-At the time of this record, 4 h after the start, the base was signed off
-and its own checks had passed. eco2 was in its timing fix's detailed route
-and eco1 was extracting its routed database for its own timing fix. eco12's build, the sign-off of the ECO
+At the time of this record, 4 h 35 min after the start, the base was signed off
+and its own checks had passed. eco2 was built and in its checks and
+sign-off, and eco1 was in its timing fix. eco12's build, the sign-off of the ECO
 revisions, their project checks and the grid check had not run, so release
 1.1 is not yet signed off, and ``signoff/pending`` says so. The run resumes
 in the same checkout and build folder, where every finished stage keeps its

@@ -119,6 +119,7 @@ build_revision() {
         return
     fi
     echo "stage $revision $(( $(date +%s) - stage_start )) s" | tee -a build/checks/stage_times.txt
+    touch "build/checks/built_$revision"
     revision_checks "$revision" "build/$revision"
     eco_checks "$revision"
     echo "signoff: signoff run on $revision (log build/checks/signoff_$revision.log)"
@@ -129,20 +130,27 @@ build_revision() {
     tail -n 20 "build/checks/signoff_$revision.log"
     echo "${verdict:-no verdict}" >"build/checks/verdict_$revision.txt"
 }
-rm -f build/checks/verdict_eco1.txt build/checks/verdict_eco2.txt build/checks/verdict_eco12.txt
+rm -f build/checks/verdict_eco1.txt build/checks/verdict_eco2.txt build/checks/verdict_eco12.txt \
+    build/checks/built_eco2
 ( run_check xcheck make xcheck; revision_checks base build/flow ) &
 checks_pid=$!
 build_revision eco1 &
 eco1_pid=$!
+# eco12's build starts once eco2's make has returned, while eco2's own checks and sign-off go on.
 (
-    build_revision eco2
-    if [ "$(cat build/checks/verdict_eco2.txt 2>/dev/null)" = "no build" ]; then
+    build_revision eco2 &
+    eco2_chain_pid=$!
+    while [ ! -e build/checks/built_eco2 ] && kill -0 "$eco2_chain_pid" 2>/dev/null; do
+        sleep 30
+    done
+    if [ ! -e build/checks/built_eco2 ]; then
         record build_eco12 FAIL
         echo "signoff: eco12 is not built, since its start, eco2, has no build"
         echo "no build" >build/checks/verdict_eco12.txt
     else
         build_revision eco12
     fi
+    wait "$eco2_chain_pid"
 ) &
 eco2_pid=$!
 wait "$eco1_pid" "$eco2_pid" "$checks_pid"
