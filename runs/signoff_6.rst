@@ -184,6 +184,12 @@ marker), and its scan shift and floorplan checks passed. In this run's
 its build, which puts eco2's whole sign-off on the path to eco12. The script
 of the next commit starts eco12's build as soon as eco2's make has returned.
 
+eco2's own checks then passed, among them the grid and macro check against
+the base's final database and the step report::
+
+    grid_eco2 PASS 16350 s
+    step_report: cells_added 102, cells_removed 4, cells_resized 19, cells_moved 9, changed_cells_pct 0.19
+
 Status
 ------
 
