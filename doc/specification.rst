@@ -1250,8 +1250,11 @@ off with its own variant of the sign-off configuration (for example
 
 eco12's start database is not a make target, so ``make eco12`` never builds
 eco2. Build eco2 first, and do not run a make of eco2 while eco12 is being
-built. ``make signoff`` builds eco1 beside a chain of eco2 and then eco12,
-and the detailed routes of all revisions take turns under one lock.
+built. ``make signoff`` builds a chain of eco2 and then eco12, and the
+detailed routes of all revisions take turns under one lock. The chain holds
+four of the six detailed routes and is the run's longest path, so eco1 makes
+its change and its resynthesis at once but starts its own routes only once
+the chain has routed eco12's timing fix.
 
 A new register joins the clock leaf and the scan chain of the nearest base
 register of the same clock. It takes that register's leaf, scan enable and

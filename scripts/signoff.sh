@@ -101,20 +101,40 @@ eco_checks() {
 }
 
 # Build each ECO revision from its start database, then sign it off
-# eco1 and eco2 start from the base's final database and are built side by side, each by a make of
-# its own with THREADS threads, while the base's own checks run beside them. eco12 starts from eco2's
-# final database, so it is built after eco2's make has returned, in the same chain, and no make builds
-# eco2 beside eco2's own. The detailed routes of all revisions take turns (eco/eco.mk).
+# eco1 and eco2 start from the base's final database, each built by a make of its own with THREADS
+# threads, while the base's own checks run beside them. eco12 starts from eco2's final database, so it
+# is built after eco2's make has returned, in the same chain, and no make builds eco2 beside eco2's own.
+# The detailed routes of all revisions take turns (eco/eco.mk), and the chain of eco2 then eco12 holds
+# four of the six, so it is the run's longest path. eco1 therefore makes its change and its
+# resynthesis at once, but starts its routes only once the chain has routed its last revision's timing
+# fix (the marker routes_free), so that the chain never waits for one of eco1's routes.
 build_revision() {
-    local revision=$1
-    echo "signoff: building $revision (log build/checks/build_$revision.log)"
+    local revision=$1 wait_for=${2:-} routed_marker=${3:-}
+    local log=build/checks/build_$revision.log
+    echo "signoff: building $revision (log $log)"
     local stage_start=$(date +%s)
-    echo "$header" >>"build/checks/build_$revision.log"
-    if make "$revision" "$revision-synth" "$revision-views" THREADS="$THREADS" >>"build/checks/build_$revision.log" 2>&1; then
+    echo "$header" >>"$log"
+    local status=0
+    if [ -n "$wait_for" ]; then
+        make "build/$revision/$revision.odb" "$revision-synth" THREADS="$THREADS" >>"$log" 2>&1 || status=1
+        echo "signoff: $revision waits for $wait_for before its routes" >>"$log"
+        while [ "$status" -eq 0 ] && [ ! -e "$wait_for" ]; do
+            sleep 30
+        done
+        echo "stage ${revision}_wait_for_routes $(( $(date +%s) - stage_start )) s" | tee -a build/checks/stage_times.txt
+    fi
+    if [ "$status" -eq 0 ] && [ -n "$routed_marker" ]; then
+        make "build/$revision/fix.odb" THREADS="$THREADS" >>"$log" 2>&1 || status=1
+        touch "$routed_marker"
+    fi
+    if [ "$status" -eq 0 ]; then
+        make "$revision" "$revision-synth" "$revision-views" THREADS="$THREADS" >>"$log" 2>&1 || status=1
+    fi
+    if [ "$status" -eq 0 ]; then
         record "build_$revision" PASS
     else
         record "build_$revision" FAIL
-        tail -n 30 "build/checks/build_$revision.log"
+        tail -n 30 "$log"
         echo "no build" >"build/checks/verdict_$revision.txt"
         return
     fi
@@ -131,12 +151,13 @@ build_revision() {
     echo "${verdict:-no verdict}" >"build/checks/verdict_$revision.txt"
 }
 rm -f build/checks/verdict_eco1.txt build/checks/verdict_eco2.txt build/checks/verdict_eco12.txt \
-    build/checks/built_eco2
+    build/checks/built_eco2 build/checks/routes_free
 ( run_check xcheck make xcheck; revision_checks base build/flow ) &
 checks_pid=$!
-build_revision eco1 &
+build_revision eco1 build/checks/routes_free &
 eco1_pid=$!
 # eco12's build starts once eco2's make has returned, while eco2's own checks and sign-off go on.
+# Whatever becomes of the chain, it frees the routes for eco1 when it has no route left to run.
 (
     build_revision eco2 &
     eco2_chain_pid=$!
@@ -144,11 +165,13 @@ eco1_pid=$!
         sleep 30
     done
     if [ ! -e build/checks/built_eco2 ]; then
+        touch build/checks/routes_free
         record build_eco12 FAIL
         echo "signoff: eco12 is not built, since its start, eco2, has no build"
         echo "no build" >build/checks/verdict_eco12.txt
     else
-        build_revision eco12
+        build_revision eco12 "" build/checks/routes_free
+        touch build/checks/routes_free
     fi
     wait "$eco2_chain_pid"
 ) &

@@ -143,7 +143,7 @@ Icarus Verilog (the four-state and scan checks), Python 3 and ImageMagick
 | `make place` | synthesis, floorplan, power grid, scan, global placement and placement into `build/flow/` |
 | `make cts`, `make route`, `make timing-fix` | the clock tree with the scan chains in clock-tree order, routing with fill, and the post-route timing fix on the extracted routed database |
 | `make final`, `make views` | the final database and GDS, then the hand-off views in `build/flow/views/`: GDS, LEF with the keep-out open, netlist, Liberty at SS and FF (one session a corner, no driving cell on the clock), SPEF for SS and FF (one extraction, since the kit has one rule set) and SDC for `func` and `shift` |
-| `make signoff` | the base and the three ECO revisions from a clean checkout to GDS and views, then `signoff run` on each and the project's own checks on each final database, the grid check and step report on each ECO revision (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). eco1 is built beside the chain of eco2 then eco12, one detailed route at a time. A stopped run is resumed by the same command in the same checkout |
+| `make signoff` | the base and the three ECO revisions from a clean checkout to GDS and views, then `signoff run` on each and the project's own checks on each final database, the grid check and step report on each ECO revision (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). The chain of eco2 then eco12 routes first, one detailed route at a time; eco1 makes its change and resynthesis beside it and routes once eco12's timing fix is routed. A stopped run is resumed by the same command in the same checkout |
 | `make bench`, `make coverage`, `make mutants` | the testbench runs, coverage and mutants under `signoff` |
 | `make test-wbdepth` | the writeback-race run at depths 2, 4 and 6 |
 | `make cases`, `make model-test` | regenerate the cases, run the model's self-test |
