@@ -32,7 +32,7 @@ sign-off holds it to the base's final database in the same way
 (``signoff/eco12.toml``). The grid and macro check also compares its power
 grid, supply pins and macros with the base's. Its figures come from the
 release-1.1 run and are given in the run record "Release 1.1 run,
-signoff-6", so take them from there and not from the tables below, which
+signoff-7", so take them from there and not from the tables below, which
 hold for the base.
 
 ECO revision eco12
@@ -376,7 +376,7 @@ than 500 ps after the mean clock arrival fails timing. The worst output is
 
 Hold inside the block has little margin at FF: +5.2 ps in the base and eco2
 and +5.0 ps in eco1, in the sign-off of the block alone. eco12's figure is
-in the run record "Release 1.1 run, signoff-6". The Liberty views
+in the run record "Release 1.1 run, signoff-7". The Liberty views
 time only the boundary. Time the core flat at FF as well, with the block's
 netlist and SPEF, and check hold inside the block there, because the slew
 that your tree gives the ``clk`` pin changes the delays of the block's own
@@ -631,4 +631,4 @@ RTL, the base's to the frozen RTL and each ECO revision's to the patched copy,
 with ``scan_en`` held low. For the base this proof passed in signoff-3, and
 for eco1 and eco2 (6 of 6 items for ``equiv`` and for ``rtl``) in their
 sign-off runs. eco12's netlist is proved against its copy with both patches,
-and the result is in the run record "Release 1.1 run, signoff-6".
+and the result is in the run record "Release 1.1 run, signoff-7".

@@ -1395,7 +1395,7 @@ compares eco12's power grid, supply pins and macros with the base's, and
 
 The figures of eco12's change, routing, timing fix and sign-off come from
 the release-1.1 run and are given in the run record "Release 1.1 run,
-signoff-6".
+signoff-7".
 
 Verification
 ------------

@@ -238,7 +238,7 @@ estimates.
      - `One make signoff of the three revisions <signoff_4.rst>`_
    * - signoff-6
      - 8b70b76
-     - ``make signoff`` of the four revisions (base, eco1, eco2, eco12) from a clean checkout for release 1.1, in progress: base through its route and the timing fix's sizing, figures equal to signoff-5
+     - ``make signoff`` of the four revisions (base, eco1, eco2, eco12) from a clean checkout for release 1.1, stopped after 4 h 40 min with its build folder lost: base SIGNOFF PASS with signoff-5's figures, eco2 built and its own checks passed, eco1 in its timing fix, eco12 not built
      - -0.0 (global route estimates, as signoff-5)
      - 0.0
      - n/a

@@ -208,3 +208,15 @@ revisions, their project checks and the grid check had not run, so release
 in the same checkout and build folder, where every finished stage keeps its
 hash stamp. If that folder is lost, the run starts again from a clean
 checkout.
+
+Outcome
+-------
+
+The run was stopped about 4 h 40 min after its start, with eco2 in its
+sign-off and eco1 in its timing fix, and its build folder was lost with the
+build machine. Nothing of eco1, eco2 or eco12 was signed off in signoff-6.
+What it showed stands: the base built again to signoff-5's figures and
+SIGNOFF PASS, eco1's change script made eco1-2's change on the base, and
+eco2's timing fix, grid check and step report read as above. Release 1.1 is
+run again from a clean checkout as signoff-7 (`Release 1.1 run, signoff-7
+<signoff_7.rst>`_).
