@@ -246,6 +246,16 @@ estimates.
      - 0
      - 7,012
      - `Release 1.1 run <signoff_6.rst>`_
+   * - signoff-7
+     - d839135, resumed at 4f438c7
+     - ``make signoff`` of the four revisions from a clean checkout for release 1.1, in progress on a slower machine: base routed with no marker and signoff-6's figures, in its timing fix
+     - -0.0 (global route, as signoff-6)
+     - -0.0
+     - n/a
+     - 0
+     - 0
+     - 7,012
+     - `Release 1.1 run, signoff-7 <signoff_7.rst>`_
 
 Cell area is the standard-cell area after scan replacement, which sets the
 outline. Trial synthesis gives the range over the five depths before scan.

@@ -1,0 +1,111 @@
+Release 1.1 run, signoff-7
+==========================
+
+signoff-7 runs release 1.1 again after signoff-6's build folder was lost:
+one ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean clone
+with an empty ``build/`` and the lock beside the checkout, building the
+base, eco1, eco2 and eco12 to GDS and views and signing all four off. It
+was started at commit d839135.
+
+Start and resumption
+--------------------
+
+The run started on a machine whose stages take 1.3 to 2.4 times
+signoff-6's (table below). About 1 h 38 min after the start, in the base's
+route stage, the command's own processes were stopped while that stage's
+make ran on, and the checkout was pulled to commit 4f438c7. That commit
+changes only the order of the ECO revisions' detailed routes in
+``scripts/signoff.sh``: the chain of eco2 then eco12 holds four of the six
+ECO detailed routes and is the run's longest path, so eco1 makes its change
+and its resynthesis at once and starts its routes only once eco12's timing
+fix is routed. It changes no stage of any revision. ``make signoff`` was
+started again in the same checkout and build folder as soon as the route
+stage's make had returned, and every finished stage kept its hash stamp.
+A running shell reads its script from the file it opened, so without the
+second start the run would have kept the earlier order.
+
+A detailed route of the base peaked at 24.5 GB on this machine (the
+router's own figure, below), so two routes still cannot run side by side
+on 47 GB and the lock of ``eco/eco.mk`` stays.
+
+Stages of the base
+------------------
+
+The stage times so far, from ``build/checks/stage_times.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - signoff-6 (s)
+     - signoff-7 (s)
+   * - synth
+     - 113
+     - 231
+   * - floorplan, pdn, scan
+     - 6, 6, 5
+     - 10, 11, 12
+   * - gpl
+     - 216
+     - 495
+   * - place
+     - 107
+     - 182
+   * - cts
+     - 532
+     - 1,292
+   * - route, whole stage
+     - 5,602
+     - about 14,600 (the route session's own figure: 14,368)
+   * - timing-fix
+     - 2,311
+     - running at the time of this record
+   * - final (database, GDS)
+     - 143
+     - not yet run
+
+The route stage's time is taken from the stage's start, when the clock
+tree stage ended, to the moment its make returned, which the second start
+waited for by polling once a minute; the first start's shell, which would
+have written the stage time, had been stopped. The route stage printed the
+same figures as signoff-6's, and its detailed route read the same marker
+counts in its first two iterations (35 and 50 minutes) and ended with no
+marker and the same wire length::
+
+    route: before repair, setup -90.0 ps, hold 4.6 ps
+    route: global route overflow 0, setup -2.4 ps after the first repair
+    route: round 2, overflow 0, setup 0.1 ps
+    route: round 3, overflow 0, setup -0.0 ps
+    route: global route overflow 0, setup -0.0 ps, hold 8.2 ps
+    [INFO DRT-0199]   Number of violations = 26700.
+    [INFO DRT-0199]   Number of violations = 6236.
+    [INFO DRT-0267] cpu time = 06:25:04, elapsed time = 00:49:45, memory = 21670.71 (MB), peak = 24532.07 (MB)
+    route: drc_markers 0
+    route: wire_length_um 513183
+    route: run_time_s 14368
+
+The second start skipped every finished stage in 3 to 4 s on its hash
+stamp. The timing fix's sizing and shift sessions then printed signoff-6's
+figures::
+
+    fix_setup: routed setup 2.5 ps at SS, read on route.spef
+    fix_setup: setup 11.7 ps at SS after sizing, read on route.spef
+    fix_setup: 40 cells resized
+    fix_shift: routed hold -0.4 ps at FF in shift, read on route.spef
+    fix_shift: 5 scan-input delay cells and 7 hold cells added
+
+Status
+------
+
+At the time of this record, 5 h 15 min after the start, the base was in
+its timing fix's incremental detailed route, and every figure that its
+stages had printed equalled signoff-6's and signoff-5's. The final stage,
+the base's views and sign-off, and all of eco1, eco2 and eco12 had not run,
+so release 1.1 is not yet signed off, and ``signoff/pending`` says so.
+
+At this machine's speed the base alone takes an estimated 6 h 30 min to its final
+database, against 2 h 31 min in signoff-6, and each of the six ECO detailed
+routes runs one at a time after it, so the four revisions take more than
+one time slot. The run resumes with the same command in the same checkout
+and build folder, where every finished stage keeps its hash stamp; if that
+folder is lost, the run starts again from a clean checkout.

@@ -51,12 +51,27 @@ revisions change the RTL only through the patches in `eco/`.
 | Release | Commit | Signed off by | Revisions | Changes from the previous release |
 | --- | --- | --- | --- | --- |
 | 1.0 (tag `v1.0`) | b0fa56e | run signoff-5, `make signoff` and `signoff run --release` on each revision ([runs/signoff_4.rst](runs/signoff_4.rst)) | base, eco1, eco2 | first release |
-| 1.1 | not yet released | run signoff-6, `make signoff` from a clean checkout, begun at 8b70b76 and still running ([runs/signoff_6.rst](runs/signoff_6.rst)) | base, eco1, eco2, eco12 | revision eco12 with both changes; the ECO stages take start, patches and outputs by revision and apply patches with no fuzz; grid and macro freeze check and step report on every ECO revision; flow reports name their parasitics and leave out figures read without them (the base's layout is unchanged) |
+| 1.1 | not yet released | run signoff-7, `make signoff` from a clean checkout, begun at d839135 and resumed at 4f438c7, still running ([runs/signoff_7.rst](runs/signoff_7.rst)); signoff-6 stopped with its build folder lost before any ECO revision was signed off ([runs/signoff_6.rst](runs/signoff_6.rst)) | base, eco1, eco2, eco12 | revision eco12 with both changes; the ECO stages take start, patches and outputs by revision and apply patches with no fuzz; grid and macro freeze check and step report on every ECO revision; flow reports name their parasitics and leave out figures read without them (the base's layout is unchanged) |
 
 The base, eco1 and eco2 build in release 1.1 from the same RTL, constraints,
 patches and timing-fix steps as in release 1.0. Release 1.1 stands only once
-signoff-6 gives SIGNOFF PASS on all four revisions, and `signoff/pending`
-lists what is still open.
+one run gives SIGNOFF PASS on all four revisions, and `signoff/pending`
+lists what is still open:
+
+- `release_1_1`: no run has yet built and signed off all four revisions.
+  signoff-6 signed off the base again with every figure of signoff-5, and
+  its eco2 timing fix, grid check and step report equalled signoff-5's; its
+  build folder was then lost. On the machine of signoff-7 a stage takes 1.3
+  to 2.4 times as long as on signoff-6's, and the base's detailed route
+  alone about 24 GB, so the four revisions need more than one time slot and
+  the run resumes in the same folder. eco12 has no built figure yet.
+- `eco12_interaction_run` (a `tool:` row): the sign-off command's bench
+  takes twelve runs at most and the base has twelve, so the run that meets
+  a load return with a full writeback queue while the priority decides a
+  bank is the phase `priority_backpressure` inside run `wbdepth`, not a run
+  of its own. That phase stands in as the project's check: it runs alone
+  with `+test=priority_backpressure`, fails on eco1-only and on eco2-only
+  RTL, and passes on eco12's.
 
 ## Targets and results
 
