@@ -248,7 +248,7 @@ estimates.
      - `Release 1.1 run <signoff_6.rst>`_
    * - signoff-7
      - d839135, resumed at 4f438c7
-     - ``make signoff`` of the four revisions from a clean checkout for release 1.1, in progress on a slower machine: base routed with no marker and signoff-6's figures, in its timing fix
+     - ``make signoff`` of the four revisions from a clean checkout for release 1.1, in progress on a slower machine: base built to its final database with signoff-6's figures (0 markers, fix +11.7 ps at SS), in its sign-off; ECO revisions in their changes
      - -0.0 (global route, as signoff-6)
      - -0.0
      - n/a

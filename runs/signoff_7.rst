@@ -59,10 +59,10 @@ The stage times so far, from ``build/checks/stage_times.txt``:
      - about 14,600 (the route session's own figure: 14,368)
    * - timing-fix
      - 2,311
-     - running at the time of this record
+     - 5,750
    * - final (database, GDS)
      - 143
-     - not yet run
+     - 242
 
 The route stage's time is taken from the stage's start, when the clock
 tree stage ended, to the moment its make returned, which the second start
@@ -97,13 +97,27 @@ figures::
 Status
 ------
 
-At the time of this record, 5 h 15 min after the start, the base was in
-its timing fix's incremental detailed route, and every figure that its
-stages had printed equalled signoff-6's and signoff-5's. The final stage,
-the base's views and sign-off, and all of eco1, eco2 and eco12 had not run,
-so release 1.1 is not yet signed off, and ``signoff/pending`` says so.
+The timing fix's incremental route ended with no marker, and the base's
+final database was written 6 h 25 min after the start (the second start's
+summary: ``build PASS 6016 s``). The base's views, its xcheck, scan shift
+and floorplan checks then passed, and eco1's change on the base's final
+database again made eco1-2's change (845 cells added, 1 moved, 8
+resized, 1.45%, loop +100.4 to +92.8 ps at SS)::
 
-At this machine's speed the base alone takes an estimated 6 h 30 min to its final
+    fix: routed_setup_slack_ss_ps 2.5
+    fix: repaired_setup_slack_ss_ps 11.7
+    fix: drc_markers 0
+    views PASS 6117 s
+    xcheck PASS 6132 s
+    scan_shift_base PASS 6305 s
+    floorplan_base PASS 6354 s
+
+At the time of this record, 6 h 30 min after the start, the base's
+sign-off and clock reports were running, eco2 and eco1 were making their
+changes, and nothing of eco1, eco2 or eco12 had been routed, so release 1.1
+is not yet signed off, and ``signoff/pending`` says so.
+
+At this machine's speed the base alone took 6 h 25 min to its final
 database, against 2 h 31 min in signoff-6, and each of the six ECO detailed
 routes runs one at a time after it, so the four revisions take more than
 one time slot. The run resumes with the same command in the same checkout
