@@ -66,7 +66,9 @@ lists what is still open:
   alone about 24 GB, so the four revisions need more than one time slot and
   the run resumes in the same folder. eco12 has no built figure yet.
 - `eco12_interaction_run` (a `tool:` row): the sign-off command's bench
-  takes twelve runs at most and the base has twelve, so the run that meets
+  takes twelve runs at most and the base has twelve (tried again with
+  signoff 1.6d: a thirteenth run fails `design` with 'bench/runs: 13 runs
+  (at most 12)'), so the run that meets
   a load return with a full writeback queue while the priority decides a
   bank is the phase `priority_backpressure` inside run `wbdepth`, not a run
   of its own. That phase stands in as the project's check: it runs alone
