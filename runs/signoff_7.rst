@@ -117,6 +117,43 @@ sign-off and clock reports were running, eco2 and eco1 were making their
 changes, and nothing of eco1, eco2 or eco12 had been routed, so release 1.1
 is not yet signed off, and ``signoff/pending`` says so.
 
+Third start
+-----------
+
+The time slot of the second start ended while the base's sign-off and
+clock reports ran, which stopped every process of the run. The build folder
+survived, so ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` was started a
+third time in the same checkout and folder, pulled to commit e308818 (its
+changes since 4f438c7 are run records and the pending list only), 6 h 46 min
+after the second start. Every finished stage of the base, eco1's change and
+resynthesis, and eco2's change kept their hash stamps; eco2's first detailed
+route, which the stop had cut, began again::
+
+    build PASS 44 s
+    views PASS 51 s
+    xcheck PASS 70 s
+    scan_shift_base PASS 324 s
+    floorplan_base PASS 354 s
+    clock_SS_base PASS 594 s
+    clock_FF_base PASS 747 s
+    cell_count_base PASS 759 s
+
+The base's sign-off (``signoff run signoff/jelep_fpu.toml -D variant=base
+--record``) passed in 2,027 s with signoff-5's and signoff-6's figures:
+setup +0.071 ps at SS, hold +5.2 ps at FF, 5.1321e+05 um of wire, 99.8 mW::
+
+    SIGNOFF PASS jelep_fpu-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its five worst setup paths at SS in ``func`` and its worst hold paths at FF,
+read by ``scripts/worst_paths.py`` from this run's reports, equal the ones
+listed in the record of signoff-6, from ``op_code[1]`` to the clock-gate
+enables at +0.1 to +4.9 ps, and ``u_fma.x3_tag[7]`` to ``u_fma.x4_tag[7]``
+at +5.2 ps in ``func`` and in ``shift``.
+
+eco2's first detailed route, the change's, peaked at 22.8 GB in its first
+iteration (the router's own figure), so the ECO routes also keep to one at
+a time.
+
 At this machine's speed the base alone took 6 h 25 min to its final
 database, against 2 h 31 min in signoff-6, and each of the six ECO detailed
 routes runs one at a time after it, so the four revisions take more than
