@@ -154,6 +154,67 @@ eco2's first detailed route, the change's, peaked at 22.8 GB in its first
 iteration (the router's own figure), so the ECO routes also keep to one at
 a time.
 
+eco2 in the third start
+-----------------------
+
+eco2's make returned 10,796 s after the third start. Its change route took
+5,353 s (2,912 s in signoff-5) and its timing fix 4,140 s, with signoff-5's
+figures throughout::
+
+    eco2: 100 cells added, 4 removed, 0 resized, 0 moved
+    eco2: nets_rerouted 539
+    eco2: drc_markers 0
+    eco2: run_time_s 5353
+    fix: routed_setup_slack_ss_ps -2.1
+    fix: repaired_setup_slack_ss_ps 11.4
+    fix: 2 cells added, 19 resized, 0 moved, 49 nets to route again
+    fix: drc_markers 0
+    fix: run_time_s 4140
+
+The project's checks on its final database passed (scan shift, floorplan,
+clock reports at SS and FF with the loop at +99.4 ps, cell count, the grid
+and macro check against the base, 16 macros and 72 supply pins, and the step
+report: 102 added, 4 removed, 19 resized, 9 moved, 0.19%). Its sign-off
+passed in 1,489 s with setup +18.6 ps at SS, hold +5.25 ps at FF,
+5.1472e+05 um of wire and 99.8 mW::
+
+    SIGNOFF PASS jelep_fpu-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The five worst setup paths at SS in ``func`` (``scripts/worst_paths.py`` on
+``timing/func/SS/setup.rpt`` of eco2) run inside the divider and from
+``core_run`` to a head gate's enable, all dominated by cell delay::
+
+     slack ps   cell ps   wire ps  macro ps  dominant  start -> end  (units)
+         18.6     989.6       0.0       0.0  cell      u_div.state[1]$_SDFFE_PN0P_ -> u_div.quotient[58]$_DFFE_PP_  (divider)
+         19.6     871.2       9.3       0.0  cell      core_run$_DFF_P_ -> thread[1].u_op_queue.u_head_gate.u_gate  (top level to op queue)
+         19.7     986.7       0.1       0.0  cell      u_div.state[1]$_SDFFE_PN0P_ -> u_div.multiple_one[62]$_DFFE_PP_  (divider)
+         21.1     983.0       0.0       0.0  cell      u_div.state[1]$_SDFFE_PN0P_ -> u_div.multiple_one[57]$_DFFE_PP_  (divider)
+         21.7     993.6       0.0       0.0  cell      u_div.state[1]$_SDFFE_PN0P_ -> u_div.multiple_one[54]$_DFFE_PP_  (divider)
+
+Its worst hold path at FF is ``u_fma.x3_tag[5]$_DFF_P_`` to
+``u_fma.x4_tag[5]$_DFF_P_`` at +5.2 ps (36.1 ps of cell delay) in both
+``func`` and ``shift``.
+
+The report of eco2 holds a path of ``axi_clk`` from ``s_axi_araddr[2]``
+whose input delay counts from a reference pin, and ``signoff`` prints no
+external-delay line for it; ``scripts/worst_paths.py`` stopped on it with
+``FAIL ... no launch point``. The script now takes such a path's launch
+after the reference pin's line, where the arrival time jumps by more than
+the next line's delay, and still stops where no jump, or more than one, is
+found (tried on a copy of that path with the jump taken out). The path reads
++701.6 ps.
+
+eco12's change on eco2's final database then ran for 167 s and made the
+change of eco1 with the same counts as on the base: 845 cells added, 1
+moved, 8 resized, 1.44% of the start's 58,608 cells, 1,341 nets to route.
+On eco2's parasitics and placement estimates for the changed nets, the loop
+went from +99.4 to +92.2 ps at SS, the head-gate enable from +19.6 to
++33.3 ps, and the priority's next state read +48.1 ps, its worst path
+starting at ``u_load_list.load_write_thread[2]``; eco2 gave each
+``load_write_thread`` bit one load more (6, 3 and 4 against 5, 2 and 3 on
+the base), and the same query found the loads on both databases. These are
+the change's own figures before routing; eco12's routes then began.
+
 At this machine's speed the base alone took 6 h 25 min to its final
 database, against 2 h 31 min in signoff-6, and each of the six ECO detailed
 routes runs one at a time after it, so the four revisions take more than

@@ -27,6 +27,22 @@ def unit(name, port):
     return name.split(".")[0] if "." in name else "top level"
 
 
+# An input delay taken from a reference pin prints no external-delay line: the data path then starts
+# after the reference pin's line, where the arrival time jumps by more than the next line's delay. A path
+# with no such jump, or with more than one, is not read.
+def hidden_input_delay(body):
+    times = []
+    for index, line in enumerate(body):
+        match = DRIVER.match(line) or PIN.match(line)
+        if match:
+            columns = line.split()
+            delay_column = 3 if DRIVER.match(line) else 1
+            times.append((index, float(columns[delay_column]), float(columns[delay_column + 1])))
+    jumps = [index for (index, _, time), (_, delay, next_time) in zip(times, times[1:])
+             if abs(next_time - time - delay) > 0.0005]
+    return jumps[0] if len(jumps) == 1 else None
+
+
 def parse(path, text):
     paths = []
     for block in re.split(r"\n(?=Startpoint: )", text.strip()):
@@ -39,6 +55,8 @@ def parse(path, text):
         sums = {"cell": 0.0, "wire": 0.0, "macro": 0.0}
         launch = next((i for i, line in enumerate(body)
                        if (EXTERNAL.match(line) if port else f" {start}/" in line)), None)
+        if launch is None and port:
+            launch = hidden_input_delay(body)
         if launch is None:
             fail(f"{path}: no launch point for {start}")
 
