@@ -215,6 +215,30 @@ starting at ``u_load_list.load_write_thread[2]``; eco2 gave each
 the base), and the same query found the loads on both databases. These are
 the change's own figures before routing; eco12's routes then began.
 
+eco12's change route took 7,014 s (eco1-2's on the base: 3,752 s on a
+faster machine) and ended with no marker. It routed 1,691 nets, the 1,341
+changed ones and the 350 scan-enable nets, as eco1-2 did::
+
+    [INFO DRT-0199]   Number of violations = 8598.
+    [INFO DRT-0199]   Number of violations = 1939.
+    [INFO DRT-0199]   Number of violations = 1661.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    eco12: cells_added 845
+    eco12: cells_removed 0
+    eco12: cells_resized 8
+    eco12: nets_rerouted 1691
+    eco12: drc_markers 0
+    eco12: run_time_s 7014
+
+The project's clock report on the routed database (``scripts/clock_report.tcl``,
+extracted parasitics, SS) read setup +4.9 ps, hold +8.4 ps, the loop at
++62.1 ps into ``u_writeback.bank[3].u_arbiter.odd_first`` (eco1-2 read
++63.4 ps there on the base, and +87.9 ps after its timing fix), macro lead
+115.9 to 139.7 ps and register skew 54.9 ps. eco12's timing fix then began.
+These are the project's own figures before the timing fix; eco12 has no
+sign-off figure yet.
+
 At this machine's speed the base alone took 6 h 25 min to its final
 database, against 2 h 31 min in signoff-6, and each of the six ECO detailed
 routes runs one at a time after it, so the four revisions take more than
