@@ -236,8 +236,27 @@ extracted parasitics, SS) read setup +4.9 ps, hold +8.4 ps, the loop at
 +62.1 ps into ``u_writeback.bank[3].u_arbiter.odd_first`` (eco1-2 read
 +63.4 ps there on the base, and +87.9 ps after its timing fix), macro lead
 115.9 to 139.7 ps and register skew 54.9 ps. eco12's timing fix then began.
-These are the project's own figures before the timing fix; eco12 has no
-sign-off figure yet.
+
+Its sizing and shift sessions read, on the routed database's own
+extraction::
+
+    fix_setup: routed setup -37.0 ps at SS, read on route.spef
+    fix_setup: 0 pins over the slew limit
+    fix_setup: setup 2.9 ps at SS after sizing, read on route.spef
+    fix_setup: 55 cells resized
+    fix_shift: routed hold 5.2 ps at FF in shift, read on route.spef
+    fix_shift: 0 scan-input delay cells and 0 hold cells added
+    fix: 0 cells added, 55 resized, 0 moved, 128 nets to route again
+
+``eco/step_report.tcl`` on the fix's shift database (``fix_shift.odb``,
+whose placement the fix's route does not change) against the base's final
+database counts both steps together: 947 cells added, 4 removed, 78
+resized and 10 moved, 1.61% of the base's 59,548 standard cells. The ten
+moved cells are all resized ones, and all ten are already under ``except``
+in ``signoff/eco12.toml``: eco2's nine (which eco1-2's fix moved too) and
+``_83867_``, which the change upsizes. The fix's route of 128 nets was
+running at the time of this record. These are the project's own figures
+before sign-off; eco12 has no sign-off figure yet.
 
 At this machine's speed the base alone took 6 h 25 min to its final
 database, against 2 h 31 min in signoff-6, and each of the six ECO detailed
