@@ -247,8 +247,8 @@ estimates.
      - 7,012
      - `Release 1.1 run <signoff_6.rst>`_
    * - signoff-7
-     - d839135, resumed at 4f438c7
-     - ``make signoff`` of the four revisions from a clean checkout for release 1.1, in progress on a slower machine: base built to its final database with signoff-6's figures (0 markers, fix +11.7 ps at SS), in its sign-off; ECO revisions in their changes
+     - d839135, resumed at 4f438c7 and e308818
+     - ``make signoff`` of the four revisions from a clean checkout for release 1.1, in progress on a slower machine: base and eco2 signed off again with signoff-5's figures (SIGNOFF PASS, +0.071 and +18.6 ps at SS); eco12 routed with 0 markers and in its timing fix; eco1 waiting for its routes
      - -0.0 (global route, as signoff-6)
      - -0.0
      - n/a

@@ -259,8 +259,13 @@ running at the time of this record. These are the project's own figures
 before sign-off; eco12 has no sign-off figure yet.
 
 At this machine's speed the base alone took 6 h 25 min to its final
-database, against 2 h 31 min in signoff-6, and each of the six ECO detailed
-routes runs one at a time after it, so the four revisions take more than
-one time slot. The run resumes with the same command in the same checkout
-and build folder, where every finished stage keeps its hash stamp; if that
-folder is lost, the run starts again from a clean checkout.
+database, against 2 h 31 min in signoff-6, and the ECO detailed routes run
+one at a time after it (eco2's two took 5,353 s and 4,140 s, eco12's
+first 7,014 s), so the four revisions take more than one time slot. At the
+end of the third start's slot, eco12's timing-fix route was running and
+eco1 was waiting for its routes; the next start repeats eco12's whole
+timing-fix stage, whose make recipe holds sizing, shift and route, and at
+the same thread count its sizing gives the same 55 cells. The run resumes
+with the same command in the same checkout and build folder, where every
+finished stage keeps its hash stamp; if that folder is lost, the run starts
+again from a clean checkout.

@@ -51,7 +51,7 @@ revisions change the RTL only through the patches in `eco/`.
 | Release | Commit | Signed off by | Revisions | Changes from the previous release |
 | --- | --- | --- | --- | --- |
 | 1.0 (tag `v1.0`) | b0fa56e | run signoff-5, `make signoff` and `signoff run --release` on each revision ([runs/signoff_4.rst](runs/signoff_4.rst)) | base, eco1, eco2 | first release |
-| 1.1 | not yet released | run signoff-7, `make signoff` from a clean checkout, begun at d839135 and resumed at 4f438c7, still running ([runs/signoff_7.rst](runs/signoff_7.rst)); signoff-6 stopped with its build folder lost before any ECO revision was signed off ([runs/signoff_6.rst](runs/signoff_6.rst)) | base, eco1, eco2, eco12 | revision eco12 with both changes; the ECO stages take start, patches and outputs by revision and apply patches with no fuzz; grid and macro freeze check and step report on every ECO revision; flow reports name their parasitics and leave out figures read without them (the base's layout is unchanged) |
+| 1.1 | not yet released | run signoff-7, `make signoff` from a clean checkout, begun at d839135 and resumed at 4f438c7 and e308818, still running ([runs/signoff_7.rst](runs/signoff_7.rst)); signoff-6 stopped with its build folder lost before any ECO revision was signed off ([runs/signoff_6.rst](runs/signoff_6.rst)) | base, eco1, eco2, eco12 | revision eco12 with both changes; the ECO stages take start, patches and outputs by revision and apply patches with no fuzz; grid and macro freeze check and step report on every ECO revision; flow reports name their parasitics and leave out figures read without them (the base's layout is unchanged) |
 
 The base, eco1 and eco2 build in release 1.1 from the same RTL, constraints,
 patches and timing-fix steps as in release 1.0. Release 1.1 stands only once
@@ -62,9 +62,12 @@ lists what is still open:
   signoff-6 signed off the base again with every figure of signoff-5, and
   its eco2 timing fix, grid check and step report equalled signoff-5's; its
   build folder was then lost. On the machine of signoff-7 a stage takes 1.3
-  to 2.4 times as long as on signoff-6's, and the base's detailed route
-  alone about 24 GB, so the four revisions need more than one time slot and
-  the run resumes in the same folder. eco12 has no built figure yet.
+  to 2.4 times as long as on signoff-6's, and a detailed route about 23 to
+  24 GB, so the four revisions need more than one time slot and the run
+  resumes in the same folder. So far signoff-7 has signed off the base and
+  eco2 again with signoff-5's figures, and routed eco12 with no marker;
+  eco12's timing fix, final database and sign-off and all of eco1's routes
+  are still to run, so eco12 has no sign-off figure yet.
 - `eco12_interaction_run` (a `tool:` row): the sign-off command's bench
   takes twelve runs at most and the base has twelve (tried again with
   signoff 1.6d: a thirteenth run fails `design` with 'bench/runs: 13 runs
