@@ -9,7 +9,7 @@ GRID_CHECK_DB ?=
 GRID_FAULT_WORK ?= build/vscripts/grid_check
 GRID_CHECK_RUN = openroad -no_init -no_splash -exit -threads 4
 
-.PHONY: scan-shift xcheck grid-check grid-check-fault
+.PHONY: scan-shift xcheck grid-check grid-check-fault priority-report
 
 # shift every chain of the placed database
 scan-shift: $(SCAN_DB)
@@ -23,6 +23,12 @@ xcheck:
 # The databases are plain variables, so that the check never rebuilds a stage.
 grid-check:
 	GRID_CHECK_DB=$(GRID_CHECK_DB) GRID_CHECK_BASE=$(GRID_CHECK_BASE) $(GRID_CHECK_RUN) scripts/grid_check.tcl
+
+# the priority registers at SS on an eco1 or eco12 final database's own extraction
+# The database is a plain variable, so that the report never rebuilds a stage.
+PRIORITY_REPORT_DB ?=
+priority-report:
+	PRIORITY_REPORT_DB=$(PRIORITY_REPORT_DB) openroad -no_init -no_splash -exit -threads 4 scripts/priority_report.tcl
 
 # grid check on a cut strap, a moved macro and the unchanged revision
 # Each bad copy must fail in its own group alone, and the revision itself must pass.

@@ -178,6 +178,7 @@ Icarus Verilog (the four-state and scan checks), Python 3 and ImageMagick
 | `make eco2-report`, `make eco2-scan-shift` | the revision's new cells' slack and clock-leaf skew, and the shift simulation on its final database |
 | `make eco12`, `make eco12-synth`, `make eco12-views` | the next stepping with both changes on eco2's final database in `build/eco12/`: eco2's RTL with eco1's patch on top, eco1's change script, routing, timing fix, final database, GDS and views. It needs eco2's build first, and `make signoff` builds it after eco2 has returned |
 | `make grid-check GRID_CHECK_DB=build/eco1/final.odb`, `make grid-check-fault` | the power grid, supply pins and macros of an ECO revision against the base's final database, and the same check seen to fail on a cut strap and a moved macro ([runs/grid_check.rst](runs/grid_check.rst)) |
+| `make priority-report PRIORITY_REPORT_DB=build/eco12/final.odb` | the bank arbiters' priority registers at SS on the database's own extraction: the worst setup path into them and the worst from `load_write_thread`; it stops on a database without eco1's change |
 | `make eco-patch-test` | the ECO patch step seen to stop on a hunk that needs fuzz |
 | `make power-sources`, `make early-ir` | write the IR-drop feed points, estimate the drop on the placed block |
 
