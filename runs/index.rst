@@ -247,15 +247,25 @@ estimates.
      - 7,012
      - `Release 1.1 run <signoff_6.rst>`_
    * - signoff-7
-     - d839135, resumed at 4f438c7 and e308818
-     - ``make signoff`` of the four revisions from a clean checkout for release 1.1, in progress on a slower machine: base and eco2 signed off again with signoff-5's figures (SIGNOFF PASS, +0.071 and +18.6 ps at SS); eco12 routed with 0 markers and in its timing fix; eco1 waiting for its routes
-     - -0.0 (global route, as signoff-6)
-     - -0.0
-     - n/a
+     - d839135, resumed at 4f438c7, e308818 and c374a1f
+     - ``make signoff`` of the four revisions from a clean checkout for release 1.1, in progress on a slower machine: base and eco2 signed off again with signoff-5's figures (SIGNOFF PASS, +0.071 and +18.6 ps at SS); eco12 built, its own checks passing, its sign-off failing ``frozen`` alone on nine cells missing from its list and passing by hand after the list was mended; eco1 in its timing fix
+     - +0.07, +18.6, +17.2 (sign-off: base, eco2, eco12)
+     - 0.0
+     - +5.2, +5.3, +5.1
      - 0
      - 0
-     - 7,012
+     - 7,652.8, 7,665.7, 7,768.7 (final)
      - `Release 1.1 run, signoff-7 <signoff_7.rst>`_
+   * - eco12-1
+     - e308818, c374a1f; list 3338b3e
+     - eco12 inside signoff-7: eco1's change on eco2's final database, route, timing fix, GDS, views, own checks, sign-off
+     - +17.2 (sign-off); +4.9 routed before the fix
+     - 0.0
+     - +5.1
+     - 0
+     - 0
+     - 7,768.7 (final)
+     - `Both changes on eco2's final database <eco12_1.rst>`_
 
 Cell area is the standard-cell area after scan replacement, which sets the
 outline. Trial synthesis gives the range over the five depths before scan.

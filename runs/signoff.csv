@@ -31,6 +31,23 @@ jelep_fpu-eco1,setup_slack_ns,0.014859
 jelep_fpu-eco1,synth_cells,55763
 jelep_fpu-eco1,timed_endpoints,27514
 jelep_fpu-eco1,wire_length_um,525522
+jelep_fpu-eco12,bench_dependent_fma_interval_cycles,8
+jelep_fpu-eco12,bench_independent_fma_per_1000_cycles,970
+jelep_fpu-eco12,cell_area_um2,7768.75
+jelep_fpu-eco12,core_area_um2,24837.8
+jelep_fpu-eco12,die_area_um2,26247.8
+jelep_fpu-eco12,eco_changed_cells_pct,1.62222
+jelep_fpu-eco12,eco_moved_not_resized,-59
+jelep_fpu-eco12,excepted_endpoints,8
+jelep_fpu-eco12,exceptions,6
+jelep_fpu-eco12,hold_slack_ns,0.005057
+jelep_fpu-eco12,max_delays_ns,1.111
+jelep_fpu-eco12,period_ns,1.111
+jelep_fpu-eco12,power_mw,99.948
+jelep_fpu-eco12,setup_slack_ns,0.0172
+jelep_fpu-eco12,synth_cells,55681
+jelep_fpu-eco12,timed_endpoints,27566
+jelep_fpu-eco12,wire_length_um,527144
 jelep_fpu-eco2,bench_dependent_fma_interval_cycles,8
 jelep_fpu-eco2,bench_independent_fma_per_1000_cycles,970
 jelep_fpu-eco2,cell_area_um2,7665.68

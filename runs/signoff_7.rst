@@ -269,3 +269,61 @@ the same thread count its sizing gives the same 55 cells. The run resumes
 with the same command in the same checkout and build folder, where every
 finished stage keeps its hash stamp; if that folder is lost, the run starts
 again from a clean checkout.
+
+Fourth start
+------------
+
+The fourth start pulled c374a1f into the same checkout, which changes
+documents, ``scripts/worst_paths.py`` and the text of ``signoff/pending``
+only, and ran the same command at 08:01 UTC. Every stage of the base and
+eco2 kept its hash stamp (2 to 13 s each). The base and eco2 were signed
+off again with the same figures (``runs/signoff.csv`` came out unchanged)::
+
+    SIGNOFF PASS jelep_fpu-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS jelep_fpu-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and their own checks, the grid check and step report of eco2 passed again.
+eco12's timing fix, one make recipe, ran again from its sizing, which at
+the same thread count gave the same 55 resized cells and +2.9 ps at SS; its
+route of 128 nets ended with 0 markers, and the stage took 4,830 s. eco1
+waited 5,140 s for that route and then began its change route.
+
+eco12's make returned 5,818 s into the fourth start with its final
+database, GDS and views, and its own checks passed: scan shift (16 chains,
+383 to 389 flops), floorplan, clock reports at SS and FF (loop +78.2 ps),
+cell count (60,491), the grid and macro check against the base and its two
+bad copies, and the step reports (this step 845 added, 61 resized, 10
+moved, 1.43%; both steps 947 added, 4 removed, 78 resized, 19 moved,
+1.62%). Its sign-off failed one check::
+
+    FAIL  frozen       6 of 7 items passed, 453 s
+            fail placement: 9 changes: _66381_ (was 37.098 86.13 MX, is 37.098 86.4 R0), ... and 4 more
+    SIGNOFF FAIL jelep_fpu-eco12 (not signed off): 28 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+The nine cells are ones that eco12's timing fix resized and that its
+route step's legalization of resized cells shifted. The ``except`` list
+had been taken from the fix's shift database, before that legalization,
+which is why it lacked them: the third start's record above counted ten
+moved cells, all listed, on that database, before the nine more moves. The nine names
+joined ``signoff/eco12.toml`` in commit 3338b3e. With the checkout pulled
+to that commit, the sign-off of eco12 ran again by hand on the same build
+(``--record``, its own output folder) and passed with every figure
+unchanged::
+
+    SIGNOFF PASS jelep_fpu-eco12: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The verdict of the fourth start for eco12 therefore stays a FAIL; the next
+start of ``make signoff`` in the same checkout, where every stage keeps its
+stamp, repeats all four sign-offs and the own checks with the mended list.
+The record of eco12 is `eco12_1.rst <eco12_1.rst>`_.
+
+On the same build, ``signoff run --release`` passed on the base (29 checks)
+and on eco2 (30 checks), each with its own output folder, with the pending
+list still holding its two rows; the ``record`` check found every figure
+within tolerance of ``runs/signoff.csv``::
+
+    SIGNOFF PASS jelep_fpu-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS jelep_fpu-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+eco1's change route on the base's final database then ended with 0 markers
+in 7,367 s (1,691 nets), and its timing fix began.

@@ -51,23 +51,25 @@ revisions change the RTL only through the patches in `eco/`.
 | Release | Commit | Signed off by | Revisions | Changes from the previous release |
 | --- | --- | --- | --- | --- |
 | 1.0 (tag `v1.0`) | b0fa56e | run signoff-5, `make signoff` and `signoff run --release` on each revision ([runs/signoff_4.rst](runs/signoff_4.rst)) | base, eco1, eco2 | first release |
-| 1.1 | not yet released | run signoff-7, `make signoff` from a clean checkout, begun at d839135 and resumed at 4f438c7 and e308818, still running ([runs/signoff_7.rst](runs/signoff_7.rst)); signoff-6 stopped with its build folder lost before any ECO revision was signed off ([runs/signoff_6.rst](runs/signoff_6.rst)) | base, eco1, eco2, eco12 | revision eco12 with both changes; the ECO stages take start, patches and outputs by revision and apply patches with no fuzz; grid and macro freeze check and step report on every ECO revision; flow reports name their parasitics and leave out figures read without them (the base's layout is unchanged) |
+| 1.1 | not yet released | run signoff-7, `make signoff` from a clean checkout, begun at d839135 and resumed at 4f438c7, e308818 and c374a1f, still running ([runs/signoff_7.rst](runs/signoff_7.rst)); signoff-6 stopped with its build folder lost before any ECO revision was signed off ([runs/signoff_6.rst](runs/signoff_6.rst)) | base, eco1, eco2, eco12 | revision eco12 with both changes; the ECO stages take start, patches and outputs by revision and apply patches with no fuzz; grid and macro freeze check and step report on every ECO revision; flow reports name their parasitics and leave out figures read without them (the base's layout is unchanged) |
 
 The base, eco1 and eco2 build in release 1.1 from the same RTL, constraints,
 patches and timing-fix steps as in release 1.0. Release 1.1 stands only once
 one run gives SIGNOFF PASS on all four revisions, and `signoff/pending`
 lists what is still open:
 
-- `release_1_1`: no run has yet built and signed off all four revisions.
-  signoff-6 signed off the base again with every figure of signoff-5, and
-  its eco2 timing fix, grid check and step report equalled signoff-5's; its
-  build folder was then lost. On the machine of signoff-7 a stage takes 1.3
-  to 2.4 times as long as on signoff-6's, and a detailed route about 23 to
-  24 GB, so the four revisions need more than one time slot and the run
-  resumes in the same folder. So far signoff-7 has signed off the base and
-  eco2 again with signoff-5's figures, and routed eco12 with no marker;
-  eco12's timing fix, final database and sign-off and all of eco1's routes
-  are still to run, so eco12 has no sign-off figure yet.
+- `release_1_1`: no run has yet built and signed off all four revisions in
+  one `make signoff`. On the machine of signoff-7 a stage takes 1.3 to 2.4
+  times as long as on signoff-6's, and a detailed route about 23 to 24 GB,
+  so the run resumes in the same folder over several time slots. In its
+  fourth start it signed off the base and eco2 again with signoff-5's
+  figures and built eco12, whose own checks passed; eco12's sign-off failed
+  `frozen` alone, on nine cells that its own timing fix resized and
+  legalization shifted and that its `except` list lacked. With the list
+  mended, eco12's sign-off on the same build gave SIGNOFF PASS (29 checks,
+  +17.2 ps at SS), but the run's own verdict needs a further start that
+  repeats the four sign-offs. `signoff run --release` passed on the base
+  and eco2 of that build.
 - `eco12_interaction_run` (a `tool:` row): the sign-off command's bench
   takes twelve runs at most and the base has twelve (tried again with
   signoff 1.6d: a thirteenth run fails `design` with 'bench/runs: 13 runs
@@ -80,42 +82,46 @@ lists what is still open:
 
 ## Targets and results
 
-Each column is one revision, every figure from run signoff-5 (begun at
-commit ac10b95 and resumed at 7128786 and 37b8813, with the same scripts
-and inputs throughout). Timing is `signoff`'s, on parasitics that it extracts from the
+Each column is one revision. The figures of base, eco1 and eco2 are from
+run signoff-5 (begun at commit ac10b95 and resumed at 7128786 and 37b8813,
+with the same scripts and inputs throughout); run signoff-7 gave the base
+and eco2 the same figures again. The eco12 column is from run signoff-7
+(eco12 built in its third and fourth starts, at e308818 and c374a1f; its
+sign-off by hand at 3338b3e on that build, see
+[runs/eco12_1.rst](runs/eco12_1.rst)). Timing is `signoff`'s, on parasitics that it extracts from the
 final layout, with 5% derates and the register file's typical-only Liberty
 derated by 10%, so every figure on a path through the macros is an
 estimate. Loop and macro-lead figures come from the project's clock report
 on the final database, as `make signoff` runs it.
 
-| Target | Required | base | eco1 | eco2 |
-| --- | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C), setup in func | 1.111 ns, slack >= 0 | +0.07 ps | +14.9 ps | +18.6 ps |
-| Setup at TT and FF, func | >= 0 | +155.4, +233.2 ps | +165.3, +230.7 ps | +158.2, +224.9 ps |
-| Setup at SS, shift | >= 0 | +744.5 ps | +744.7 ps | +742.1 ps |
-| Hold at SS, TT and FF, func | >= 0 | +9.7, +11.2, +5.2 ps | +9.2, +11.8, +5.0 ps | +9.3, +11.0, +5.2 ps |
-| Hold at SS, TT and FF, shift | >= 0 | +9.8, +11.2, +5.2 ps | +11.0, +11.7, +5.0 ps | +7.8, +11.2, +5.2 ps |
-| Wakeup-select loop at SS | >= +50 ps in the base, positive in eco1 | +100.4 ps | +87.9 ps | +99.4 ps |
-| Macro clock lead (R8) | 45 ps at FF to 200 ps at SS | 62.1 to 86.9 ps at FF, 115.6 to 139.0 ps at SS | 62.0 to 87.1, 115.6 to 139.3 ps | 62.6 to 87.4, 116.2 to 139.7 ps |
-| Register clock skew, mean latency at SS | | 52.7 ps, 302.3 ps | 54.3 ps, 303.0 ps | 52.8 ps, 302.9 ps |
-| Clock slew at TT | <= 60 ps | 49.9 ps | 50.0 ps | 49.9 ps |
-| Port skew | within 30 ps of the mean | 28.5 ps | 28.3 ps | 28.3 ps |
-| Independent FMAs, eight threads | >= 875 per 1000 cycles | 970 | 970 | 970 |
-| Dependent FMA interval | <= 11 cycles | 8; 9 with a load return swept against each wakeup (R14) | 8 | 8 |
-| RTL coverage | >= 90% of lines and branches | 100.0%, 99.7% | 99.9%, 99.5% | 99.9%, 99.5% |
-| Mutants caught | 26 of 30, 14 of 20 control | 100%, 95% (1 survivor) | 100%, 100% on the changed modules | 97%, 95% on the changed modules (2 clock-gate survivors, listed) |
-| Equivalence | `equiv` and `rtl` against the revision's RTL | 6 of 6, 6 of 6 | 6 of 6, 6 of 6 (patched RTL) | 6 of 6, 6 of 6 (patched RTL) |
-| Cells | 59,500 in the layout, within 5% | 53,526 synthesized, 59,548 placed | 55,763 synthesized, 60,393 placed | 55,328 synthesized, 59,646 placed |
-| ECO cells added and moved | <= 3% of the base's 59,548 | | 845 added, 10 moved (resized), 1.44% | 102 added, 4 removed, 9 moved (resized), 0.19% |
-| Scan | 16 chains within 10%, shift passes | 16 of 383 | 16 of 383 | 16 of 383 to 389 |
-| SLVT share | <= 35% of cells | 14.9% | 14.8% | 14.9% |
-| Outline | about 3:2, fixed at freeze | 198.396 x 132.300 um, 26,248 um2 | same, frozen | same, frozen |
-| Utilization | 46% at start | 46.0% at floorplan, 48.6% final | 49.1% final | 48.7% final |
-| Keep-out | about 6% at the northeast corner, no cells, no M1 to M7 | 39.69 um, 6.00%, empty | same, empty | same, empty |
-| Static IR drop | <= 2.5% per rail | 1.54% (estimate) | 1.54% (estimate) | 1.54% (estimate) |
-| Power | | 99.8 mW, 79.8 mW in macros (estimate) | 99.9 mW (estimate) | 99.8 mW (estimate) |
-| Routing, DRC, LVS | clean | 513,207 um, 0 markers, DRC and LVS pass | 525,522 um, DRC and LVS pass | 514,715 um, DRC and LVS pass |
-| Sign-off | SIGNOFF PASS | PASS, 28 checks; release PASS, 29 | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 |
+| Target | Required | base | eco1 | eco2 | eco12 |
+| --- | --- | --- | --- | --- | --- |
+| Core clock at SS (0.63 V, 100 C), setup in func | 1.111 ns, slack >= 0 | +0.07 ps | +14.9 ps | +18.6 ps | +17.2 ps |
+| Setup at TT and FF, func | >= 0 | +155.4, +233.2 ps | +165.3, +230.7 ps | +158.2, +224.9 ps | +154.1, +221.0 ps |
+| Setup at SS, shift | >= 0 | +744.5 ps | +744.7 ps | +742.1 ps | +741.2 ps |
+| Hold at SS, TT and FF, func | >= 0 | +9.7, +11.2, +5.2 ps | +9.2, +11.8, +5.0 ps | +9.3, +11.0, +5.2 ps | +8.2, +11.5, +5.3 ps |
+| Hold at SS, TT and FF, shift | >= 0 | +9.8, +11.2, +5.2 ps | +11.0, +11.7, +5.0 ps | +7.8, +11.2, +5.2 ps | +8.3, +11.4, +5.1 ps |
+| Wakeup-select loop at SS | >= +50 ps in the base, positive in eco1 | +100.4 ps | +87.9 ps | +99.4 ps | +78.2 ps |
+| Macro clock lead (R8) | 45 ps at FF to 200 ps at SS | 62.1 to 86.9 ps at FF, 115.6 to 139.0 ps at SS | 62.0 to 87.1, 115.6 to 139.3 ps | 62.6 to 87.4, 116.2 to 139.7 ps | 62.8 to 87.9, 116.6 to 140.4 ps |
+| Register clock skew, mean latency at SS | | 52.7 ps, 302.3 ps | 54.3 ps, 303.0 ps | 52.8 ps, 302.9 ps | 54.3 ps, 304.1 ps |
+| Clock slew at TT | <= 60 ps | 49.9 ps | 50.0 ps | 49.9 ps | 50.1 ps |
+| Port skew | within 30 ps of the mean | 28.5 ps | 28.3 ps | 28.3 ps | 28.4 ps |
+| Independent FMAs, eight threads | >= 875 per 1000 cycles | 970 | 970 | 970 | 970 |
+| Dependent FMA interval | <= 11 cycles | 8; 9 with a load return swept against each wakeup (R14) | 8 | 8 | 8 |
+| RTL coverage | >= 90% of lines and branches | 100.0%, 99.7% | 99.9%, 99.5% | 99.9%, 99.5% | 99.9%, 99.5% |
+| Mutants caught | 26 of 30, 14 of 20 control | 100%, 95% (1 survivor) | 100%, 100% on the changed modules | 97%, 95% on the changed modules (2 clock-gate survivors, listed) | 100%, 95% on the changed modules (1 clock-gate survivor, listed) |
+| Equivalence | `equiv` and `rtl` against the revision's RTL | 6 of 6, 6 of 6 | 6 of 6, 6 of 6 (patched RTL) | 6 of 6, 6 of 6 (patched RTL) | 6 of 6, 6 of 6 (patched RTL) |
+| Cells | 59,500 in the layout, within 5% | 53,526 synthesized, 59,548 placed | 55,763 synthesized, 60,393 placed | 55,328 synthesized, 59,646 placed | 55,681 synthesized, 60,491 placed |
+| ECO cells added and moved | <= 3% of the base's 59,548 | | 845 added, 10 moved (resized), 1.44% | 102 added, 4 removed, 9 moved (resized), 0.19% | this step 845 added, 10 moved (resized), 1.43% of eco2; both steps 947 added, 4 removed, 19 moved (resized), 1.62% |
+| Scan | 16 chains within 10%, shift passes | 16 of 383 | 16 of 383 | 16 of 383 to 389 | 16 of 383 to 389 |
+| SLVT share | <= 35% of cells | 14.9% | 14.8% | 14.9% | 14.8% |
+| Outline | about 3:2, fixed at freeze | 198.396 x 132.300 um, 26,248 um2 | same, frozen | same, frozen | same, frozen |
+| Utilization | 46% at start | 46.0% at floorplan, 48.6% final | 49.1% final | 48.7% final | 49.1% final |
+| Keep-out | about 6% at the northeast corner, no cells, no M1 to M7 | 39.69 um, 6.00%, empty | same, empty | same, empty | same, empty |
+| Static IR drop | <= 2.5% per rail | 1.54% (estimate) | 1.54% (estimate) | 1.54% (estimate) | 1.54% (estimate) |
+| Power | | 99.8 mW, 79.8 mW in macros (estimate) | 99.9 mW (estimate) | 99.8 mW (estimate) | 99.9 mW (estimate) |
+| Routing, DRC, LVS | clean | 513,207 um, 0 markers, DRC and LVS pass | 525,522 um, DRC and LVS pass | 514,715 um, DRC and LVS pass | 527,144 um, DRC and LVS pass |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks; release PASS, 29 | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 | FAIL on `frozen` alone in the run; PASS, 29 checks, by hand with the mended list |
 
 The cell figure of about 50,000 was the requirement's estimate. A trial
 synthesis by unit found the FMA, the divider, the select and the queues
