@@ -326,4 +326,19 @@ within tolerance of ``runs/signoff.csv``::
     SIGNOFF PASS jelep_fpu-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 eco1's change route on the base's final database then ended with 0 markers
-in 7,367 s (1,691 nets), and its timing fix began.
+in 7,367 s (1,691 nets). Its timing fix resized the same 38 cells as
+eco1-2 (+8.0 ps at SS after sizing, read on ``route.spef``), rerouted 91
+nets with 0 markers and took 4,587 s. eco1's own checks on its final
+database passed (scan shift, floorplan, clock reports with the loop at
++87.9 ps and macro lead 115.6 to 139.3 ps at SS, cell count, grid check,
+and the step report: 845 added, 45 resized, 10 moved, 1.44%, as eco1-2),
+and its sign-off began 18,721 s into the fourth start.
+
+With the mended list in the checkout, ``signoff run --release`` on eco12's
+build passed too::
+
+    SIGNOFF PASS jelep_fpu-eco12: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A local run of the CI command from a fresh clone at baeca36, with an empty
+``HOME``, passed in 1,137 s while eco1's timing-fix route and eco12's
+release run shared the machine.

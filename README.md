@@ -68,8 +68,9 @@ lists what is still open:
   legalization shifted and that its `except` list lacked. With the list
   mended, eco12's sign-off on the same build gave SIGNOFF PASS (29 checks,
   +17.2 ps at SS), but the run's own verdict needs a further start that
-  repeats the four sign-offs. `signoff run --release` passed on the base
-  and eco2 of that build.
+  repeats the four sign-offs. `signoff run --release` passed on the base,
+  eco2 and eco12 of that build, and eco1 was built again with eco1-2's
+  change and timing fix and was in its sign-off.
 - `eco12_interaction_run` (a `tool:` row): the sign-off command's bench
   takes twelve runs at most and the base has twelve (tried again with
   signoff 1.6d: a thirteenth run fails `design` with 'bench/runs: 13 runs
