@@ -247,8 +247,8 @@ estimates.
      - 7,012
      - `Release 1.1 run <signoff_6.rst>`_
    * - signoff-7
-     - d839135, resumed at 4f438c7, e308818 and c374a1f
-     - ``make signoff`` of the four revisions from a clean checkout for release 1.1, in progress on a slower machine: base and eco2 signed off again with signoff-5's figures (SIGNOFF PASS, +0.071 and +18.6 ps at SS); eco12 built, its own checks passing, its sign-off failing ``frozen`` alone on nine cells missing from its list and passing by hand after the list was mended; eco1 in its timing fix
+     - d839135, resumed at 4f438c7, e308818, c374a1f and b379ffc
+     - ``make signoff`` of the four revisions from a clean checkout for release 1.1, in progress on a slower machine: base and eco2 signed off again with signoff-5's figures (SIGNOFF PASS, +0.071 and +18.6 ps at SS); eco12 built, its own checks passing, its sign-off failing ``frozen`` alone on nine cells missing from its list and passing by hand after the list was mended; eco1 built again as eco1-2; a fifth start repeating the sign-offs running
      - +0.07, +18.6, +17.2 (sign-off: base, eco2, eco12)
      - 0.0
      - +5.2, +5.3, +5.1

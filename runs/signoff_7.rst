@@ -332,7 +332,16 @@ nets with 0 markers and took 4,587 s. eco1's own checks on its final
 database passed (scan shift, floorplan, clock reports with the loop at
 +87.9 ps and macro lead 115.6 to 139.3 ps at SS, cell count, grid check,
 and the step report: 845 added, 45 resized, 10 moved, 1.44%, as eco1-2),
-and its sign-off began 18,721 s into the fourth start.
+and its sign-off began 18,721 s into the fourth start. That sign-off was
+stopped after about six minutes, since its verdict could not make the
+fourth start pass and the next start repeats it; the fourth start ended
+after 19,066 s (5 h 18 min) with::
+
+    signoff: eco1 no verdict
+    signoff: eco2 SIGNOFF PASS
+    signoff: eco12 SIGNOFF FAIL
+    signoff: base SIGNOFF PASS
+    signoff: not signed off, see build/signoff_summary.txt
 
 With the mended list in the checkout, ``signoff run --release`` on eco12's
 build passed too::
@@ -342,3 +351,11 @@ build passed too::
 A local run of the CI command from a fresh clone at baeca36, with an empty
 ``HOME``, passed in 1,137 s while eco1's timing-fix route and eco12's
 release run shared the machine.
+
+Fifth start
+-----------
+
+The fifth start pulled b379ffc into the same checkout (the mended list of
+3338b3e and documents) and ran the same command at 13:19 UTC. Every stage
+of all four revisions keeps its stamp, so it repeats the own checks and the
+four sign-offs.

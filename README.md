@@ -51,7 +51,7 @@ revisions change the RTL only through the patches in `eco/`.
 | Release | Commit | Signed off by | Revisions | Changes from the previous release |
 | --- | --- | --- | --- | --- |
 | 1.0 (tag `v1.0`) | b0fa56e | run signoff-5, `make signoff` and `signoff run --release` on each revision ([runs/signoff_4.rst](runs/signoff_4.rst)) | base, eco1, eco2 | first release |
-| 1.1 | not yet released | run signoff-7, `make signoff` from a clean checkout, begun at d839135 and resumed at 4f438c7, e308818 and c374a1f, still running ([runs/signoff_7.rst](runs/signoff_7.rst)); signoff-6 stopped with its build folder lost before any ECO revision was signed off ([runs/signoff_6.rst](runs/signoff_6.rst)) | base, eco1, eco2, eco12 | revision eco12 with both changes; the ECO stages take start, patches and outputs by revision and apply patches with no fuzz; grid and macro freeze check and step report on every ECO revision; flow reports name their parasitics and leave out figures read without them (the base's layout is unchanged) |
+| 1.1 | not yet released | run signoff-7, `make signoff` from a clean checkout, begun at d839135 and resumed at 4f438c7, e308818, c374a1f and b379ffc, still running ([runs/signoff_7.rst](runs/signoff_7.rst)); signoff-6 stopped with its build folder lost before any ECO revision was signed off ([runs/signoff_6.rst](runs/signoff_6.rst)) | base, eco1, eco2, eco12 | revision eco12 with both changes; the ECO stages take start, patches and outputs by revision and apply patches with no fuzz; grid and macro freeze check and step report on every ECO revision; flow reports name their parasitics and leave out figures read without them (the base's layout is unchanged) |
 
 The base, eco1 and eco2 build in release 1.1 from the same RTL, constraints,
 patches and timing-fix steps as in release 1.0. Release 1.1 stands only once
@@ -70,7 +70,9 @@ lists what is still open:
   +17.2 ps at SS), but the run's own verdict needs a further start that
   repeats the four sign-offs. `signoff run --release` passed on the base,
   eco2 and eco12 of that build, and eco1 was built again with eco1-2's
-  change and timing fix and was in its sign-off.
+  change and timing fix. A fifth start, which repeats the own checks and
+  the four sign-offs with the mended list, was running at the time of this
+  commit.
 - `eco12_interaction_run` (a `tool:` row): the sign-off command's bench
   takes twelve runs at most and the base has twelve (tried again with
   signoff 1.6d: a thirteenth run fails `design` with 'bench/runs: 13 runs
