@@ -117,7 +117,11 @@ writeback-queue logic to ``_83867_``, the head-gate enable driver that the
 change upsizes, and ends in eco1's ``eco1_thread5_enable_copy``,
 ``eco1_thread5_needed`` and ``eco1_bank2_priority``. The same report stops
 with ``no path from load_write_thread to the priority registers`` on eco2's
-final database, which has no such path.
+final database, which has no such path. On eco1's final database of the
+same run (the change on the base) it read +70.8 ps into the priority
+registers and +74.7 ps from ``load_write_thread[2]``, so eco2's extra
+loads on those registers leave the path with more margin in eco12 than in
+eco1, after each revision's own timing fix.
 
 Sign-off in the fourth start failed one check::
 
