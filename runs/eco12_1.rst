@@ -146,7 +146,9 @@ build, by hand (``signoff run signoff/jelep_fpu.toml -D variant=eco12
     SIGNOFF PASS jelep_fpu-eco12: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Every figure equals that of the failed run, which had passed all the other
-28 checks.
+28 checks. The fifth start of signoff-7, at b379ffc, repeated the sign-off
+inside ``make signoff`` with the same result (SIGNOFF PASS, 29 checks), and
+``signoff run --release`` on the same build passed with 30 checks.
 
 .. list-table::
    :header-rows: 1

@@ -248,13 +248,13 @@ estimates.
      - `Release 1.1 run <signoff_6.rst>`_
    * - signoff-7
      - d839135, resumed at 4f438c7, e308818, c374a1f and b379ffc
-     - ``make signoff`` of the four revisions from a clean checkout for release 1.1, in progress on a slower machine: base and eco2 signed off again with signoff-5's figures (SIGNOFF PASS, +0.071 and +18.6 ps at SS); eco12 built, its own checks passing, its sign-off failing ``frozen`` alone on nine cells missing from its list and passing by hand after the list was mended; eco1 built again as eco1-2; a fifth start repeating the sign-offs running
-     - +0.07, +18.6, +17.2 (sign-off: base, eco2, eco12)
+     - ``make signoff`` of the four revisions from a clean checkout for release 1.1, resumed four times in the same folder on a slower machine: GDS and views of all four, SIGNOFF PASS on base, eco1, eco2 and eco12 in the fifth start (after eco12's frozen list was mended), every own check passing, then ``--release`` PASS on each
+     - +0.07, +14.9, +18.6, +17.2 (sign-off: base, eco1, eco2, eco12)
      - 0.0
-     - +5.2, +5.3, +5.1
+     - +5.2, +5.0, +5.2, +5.1
      - 0
      - 0
-     - 7,652.8, 7,665.7, 7,768.7 (final)
+     - 7,652.8, 7,755.6, 7,665.7, 7,768.7 (final)
      - `Release 1.1 run, signoff-7 <signoff_7.rst>`_
    * - eco12-1
      - e308818, c374a1f; list 3338b3e

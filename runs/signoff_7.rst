@@ -359,3 +359,47 @@ The fifth start pulled b379ffc into the same checkout (the mended list of
 3338b3e and documents) and ran the same command at 13:19 UTC. Every stage
 of all four revisions keeps its stamp, so it repeats the own checks and the
 four sign-offs.
+
+The fifth start ended after 3,511 s (stage stamps 2 to 50 s each) with
+every own check passing (scan shift, floorplan, clock reports at SS and FF
+and cell count on all four final databases, the four-state reset
+simulation, the grid check of eco1, eco2 and eco12 with eco12's bad
+copies, and the step reports) and::
+
+    SIGNOFF PASS jelep_fpu-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS jelep_fpu-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS jelep_fpu-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS jelep_fpu-eco12: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    signoff: PASS
+
+``--record`` left ``runs/signoff.csv`` as committed: every figure of the
+base, eco1 and eco2 equals signoff-5's, and eco12's equal those of its
+sign-off by hand. Run signoff-7 therefore built and signed off all four
+revisions from one clean checkout and build folder over five starts; the
+starts of this record took about 19,066 s for the fourth and 3,511 s for
+the fifth, the earlier ones as given above.
+
+eco1's five worst setup paths at SS in ``func`` (``scripts/worst_paths.py``
+on its sign-off report) are one port path into an op-queue slot's clock gate
+and four divider paths, all dominated by cell delay::
+
+     slack ps   cell ps   wire ps  macro ps  dominant  start -> end  (units)
+         14.9     380.8       1.2       0.0  cell      op_code[2] -> thread[7].u_op_queue.slot[2].u_gate.u_gate  (input port to op queue)
+         16.0     989.4       0.0       0.0  cell      u_div.state[1]$_SDFFE_PN0P_ -> u_div.quotient[58]$_DFFE_PP_  (divider)
+         17.1     986.6       0.1       0.0  cell      u_div.state[1]$_SDFFE_PN0P_ -> u_div.multiple_one[62]$_DFFE_PP_  (divider)
+         18.5     982.9       0.0       0.0  cell      u_div.state[1]$_SDFFE_PN0P_ -> u_div.multiple_one[57]$_DFFE_PP_  (divider)
+         19.1     993.5       0.0       0.0  cell      u_div.state[1]$_SDFFE_PN0P_ -> u_div.multiple_one[54]$_DFFE_PP_  (divider)
+
+Its worst hold path at FF is ``u_fma.x3_tag[6]`` to ``u_fma.x4_tag[6]`` at
++5.0 ps (35.7 ps of cell delay) in both ``func`` and ``shift``. The first
+path is of the kind that limits the base (weakness W9: a port input into an
+op-queue slot's clock gate); its cells were not read further here.
+
+On the same build, ``signoff run --release`` passed on the base (29
+checks, at c374a1f), eco2 (30, at c374a1f) and eco12 (30, at 3338b3e), as
+recorded above, and on eco1 after the fifth start:
+
+    SIGNOFF PASS jelep_fpu-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+With ``signoff/pending`` down to its one ``tool:`` row, release 1.1 is
+tagged ``v1.1``.

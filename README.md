@@ -19,7 +19,11 @@ hand-off views, gave SIGNOFF PASS on all three (base with 28 checks, eco1
 and eco2 with 29 each) and passed every project check. `signoff run
 --release` then passed on all three on the same build (base with 29
 checks, eco1 and eco2 with 30 each), with `signoff/pending` empty, and
-release 1.0 is tagged `v1.0`.
+release 1.0 is tagged `v1.0`. Release 1.1 adds revision eco12, with both
+changes: run signoff-7, one `make signoff` from a clean checkout resumed in
+the same folder, gave SIGNOFF PASS on base, eco1, eco2 and eco12 and passed
+every project check, `signoff run --release` passed on all four, and
+release 1.1 is tagged `v1.1` (see Releases below).
 
 - The run began at commit ac10b95 and was stopped twice at the end of a
   time slot on the build machine. Each time it was started again in the
@@ -51,28 +55,19 @@ revisions change the RTL only through the patches in `eco/`.
 | Release | Commit | Signed off by | Revisions | Changes from the previous release |
 | --- | --- | --- | --- | --- |
 | 1.0 (tag `v1.0`) | b0fa56e | run signoff-5, `make signoff` and `signoff run --release` on each revision ([runs/signoff_4.rst](runs/signoff_4.rst)) | base, eco1, eco2 | first release |
-| 1.1 | not yet released | run signoff-7, `make signoff` from a clean checkout, begun at d839135 and resumed at 4f438c7, e308818, c374a1f and b379ffc, still running ([runs/signoff_7.rst](runs/signoff_7.rst)); signoff-6 stopped with its build folder lost before any ECO revision was signed off ([runs/signoff_6.rst](runs/signoff_6.rst)) | base, eco1, eco2, eco12 | revision eco12 with both changes; the ECO stages take start, patches and outputs by revision and apply patches with no fuzz; grid and macro freeze check and step report on every ECO revision; flow reports name their parasitics and leave out figures read without them (the base's layout is unchanged) |
+| 1.1 (tag `v1.1`) | the commit that adds this row, after b83648c | run signoff-7, `make signoff` from a clean checkout, begun at d839135 and resumed in the same checkout and build folder at 4f438c7, e308818, c374a1f and b379ffc, SIGNOFF PASS on all four in its fifth start, then `signoff run --release` on each revision ([runs/signoff_7.rst](runs/signoff_7.rst), [runs/eco12_1.rst](runs/eco12_1.rst)) | base, eco1, eco2, eco12 | revision eco12 with both changes; the ECO stages take start, patches and outputs by revision and apply patches with no fuzz; grid and macro freeze check and step report on every ECO revision; flow reports name their parasitics and leave out figures read without them; priority report (the base's layout is unchanged) |
 
 The base, eco1 and eco2 build in release 1.1 from the same RTL, constraints,
-patches and timing-fix steps as in release 1.0. Release 1.1 stands only once
-one run gives SIGNOFF PASS on all four revisions, and `signoff/pending`
-lists what is still open:
+patches and timing-fix steps as in release 1.0, with the same sign-off
+figures. Run signoff-7 signed off all four revisions in one `make signoff`
+that was resumed four times in the same folder on a machine where a stage
+takes 1.3 to 2.4 times as long as on signoff-6's. eco12's sign-off in the
+fourth start failed `frozen` alone, on nine cells that its own timing fix
+resized and legalization shifted and that its `except` list lacked; the
+list was mended (commit 3338b3e) and the fifth start repeated the own
+checks and all four sign-offs with SIGNOFF PASS. `signoff/pending` keeps one
+`tool:` row:
 
-- `release_1_1`: no run has yet built and signed off all four revisions in
-  one `make signoff`. On the machine of signoff-7 a stage takes 1.3 to 2.4
-  times as long as on signoff-6's, and a detailed route about 23 to 24 GB,
-  so the run resumes in the same folder over several time slots. In its
-  fourth start it signed off the base and eco2 again with signoff-5's
-  figures and built eco12, whose own checks passed; eco12's sign-off failed
-  `frozen` alone, on nine cells that its own timing fix resized and
-  legalization shifted and that its `except` list lacked. With the list
-  mended, eco12's sign-off on the same build gave SIGNOFF PASS (29 checks,
-  +17.2 ps at SS), but the run's own verdict needs a further start that
-  repeats the four sign-offs. `signoff run --release` passed on the base,
-  eco2 and eco12 of that build, and eco1 was built again with eco1-2's
-  change and timing fix. A fifth start, which repeats the own checks and
-  the four sign-offs with the mended list, was running at the time of this
-  commit.
 - `eco12_interaction_run` (a `tool:` row): the sign-off command's bench
   takes twelve runs at most and the base has twelve (tried again with
   signoff 1.6d: a thirteenth run fails `design` with 'bench/runs: 13 runs
@@ -89,8 +84,8 @@ Each column is one revision. The figures of base, eco1 and eco2 are from
 run signoff-5 (begun at commit ac10b95 and resumed at 7128786 and 37b8813,
 with the same scripts and inputs throughout); run signoff-7 gave the base
 and eco2 the same figures again. The eco12 column is from run signoff-7
-(eco12 built in its third and fourth starts, at e308818 and c374a1f; its
-sign-off by hand at 3338b3e on that build, see
+(eco12 built in its third and fourth starts, at e308818 and c374a1f, and
+signed off in its fifth start at b379ffc, see
 [runs/eco12_1.rst](runs/eco12_1.rst)). Timing is `signoff`'s, on parasitics that it extracts from the
 final layout, with 5% derates and the register file's typical-only Liberty
 derated by 10%, so every figure on a path through the macros is an
@@ -124,7 +119,7 @@ on the final database, as `make signoff` runs it.
 | Static IR drop | <= 2.5% per rail | 1.54% (estimate) | 1.54% (estimate) | 1.54% (estimate) | 1.54% (estimate) |
 | Power | | 99.8 mW, 79.8 mW in macros (estimate) | 99.9 mW (estimate) | 99.8 mW (estimate) | 99.9 mW (estimate) |
 | Routing, DRC, LVS | clean | 513,207 um, 0 markers, DRC and LVS pass | 525,522 um, DRC and LVS pass | 514,715 um, DRC and LVS pass | 527,144 um, DRC and LVS pass |
-| Sign-off | SIGNOFF PASS | PASS, 28 checks; release PASS, 29 | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 | FAIL on `frozen` alone in the run; PASS, 29 checks, by hand with the mended list |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks; release PASS, 29 | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 |
 
 The cell figure of about 50,000 was the requirement's estimate. A trial
 synthesis by unit found the FMA, the divider, the select and the queues
