@@ -17,10 +17,9 @@ proc flow_read_signoff_constraints {{mode func}} {
 }
 
 # Return a run-time copy of a sequential Liberty with free clock-gate arcs
-# The kit's clock gates pass the clock only "when (ENA) + (!ENA * SE)". With scan_en held at 1 in shift,
-# OpenSTA then stops the clock at every gate and leaves the gated registers untimed, and in func the
-# arcs depend on ENA. The copy drops that condition, so that every gate passes the clock in both modes,
-# as sign-off times it.
+# The kit's clock gates pass the clock only "when (ENA) + (!ENA * SE)", so OpenSTA's clock arcs through
+# them depend on ENA, and a gate whose enable is held at 1 passes no edge and leaves its registers untimed.
+# The copy drops that condition, so that every gate passes the clock in both modes, as sign-off times it.
 proc flow_free_gate_library {library} {
     global flow_dir
     if {![string match *_SEQ_* $library]} {

@@ -26,6 +26,7 @@ module jelep_select
 
   logic [THREADS-1:0][REGISTERS-1:0] busy;
   logic [THREADS-1:0] blocked;
+  logic [THREADS-1:0] head_free;
   logic [THREADS-1:0] ready;
   logic [THREADS-1:0] fma_head;
   logic [THREADS-1:0] fdiv_head;
@@ -93,8 +94,12 @@ module jelep_select
 
     assign ready[t] = head_valid[t] && thread_enable[t] && unit_ok && !blocked[t];
 
-    assign div_want[t] = head_valid[t] && thread_enable[t] && (fdiv_head[t] || idiv_head[t]);
-    assign store_want[t] = head_valid[t] && thread_enable[t] && store_head[t];
+    // Count a head as wanting a unit only while it could issue but for the turn
+    // The want reads the scoreboard without this cycle's grant, so that the turns stay off the
+    // wakeup-select loop. A head that the grant wakes wants the unit from the next cycle.
+    assign head_free[t] = needed_busy == '0;
+    assign div_want[t] = head_valid[t] && thread_enable[t] && head_free[t] && (idiv_head[t] || (fdiv_head[t] && entry_ok[t]));
+    assign store_want[t] = head_valid[t] && thread_enable[t] && head_free[t] && store_head[t];
   end
 
   // Hand out the divider and store turns

@@ -7,10 +7,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Test mode
-# Hold scan_en high, because this mode only shifts the chains.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -34,6 +30,12 @@ set_input_delay {*}$reference -max 3000 [get_ports scan_in*]
 set_input_delay {*}$reference -min 0 [get_ports scan_in*]
 set_output_delay {*}$reference -max 3000 [get_ports scan_out*]
 set_output_delay {*}$reference -min 0 [get_ports scan_out*]
+
+# Scan enable
+# scan_en is left free and takes the scan budget, so that its tree to every SE pin and clock-gate test
+# enable is timed for setup and hold against the shift clock.
+set_input_delay {*}$reference -max 3000 [get_ports scan_en]
+set_input_delay {*}$reference -min 0 [get_ports scan_en]
 
 # Functional ports
 # The tester holds the functional ports while it shifts. They take the scan budget, so that no
