@@ -35,6 +35,8 @@ module jelep_select
   logic [THREADS-1:0] store_head;
   logic [THREADS-1:0] div_want;
   logic [THREADS-1:0] store_want;
+  logic [THREADS-1:0] div_want_now;
+  logic [THREADS-1:0] store_want_now;
   logic [THREADS-1:0] div_allowed;
   logic [THREADS-1:0] store_allowed;
   logic div_reserved;
@@ -95,28 +97,33 @@ module jelep_select
     assign ready[t] = head_valid[t] && thread_enable[t] && unit_ok && !blocked[t];
 
     // Count a head as wanting a unit only while it could issue but for the turn
-    // The want reads the scoreboard without this cycle's grant, so that the turns stay off the
-    // wakeup-select loop. A head that the grant wakes wants the unit from the next cycle.
+    // The want that lets a sole requester in reads the scoreboard without this cycle's grant, so
+    // that it stays off the wakeup-select loop. The turn passes on the want with the grant, which
+    // reaches only the turn register, so a head that the grant wakes is not passed over.
     assign head_free[t] = needed_busy == '0;
     assign div_want[t] = head_valid[t] && thread_enable[t] && head_free[t] && (idiv_head[t] || (fdiv_head[t] && entry_ok[t]));
     assign store_want[t] = head_valid[t] && thread_enable[t] && head_free[t] && store_head[t];
+    assign div_want_now[t] = head_valid[t] && thread_enable[t] && !blocked[t] && (idiv_head[t] || (fdiv_head[t] && entry_ok[t]));
+    assign store_want_now[t] = head_valid[t] && thread_enable[t] && !blocked[t] && store_head[t];
   end
 
   // Hand out the divider and store turns
   jelep_turn u_div_turn (
-    .clk    (clk),
-    .rst    (rst),
-    .want   (div_want),
-    .taken  (issue & (fdiv_head | idiv_head)),
-    .allowed(div_allowed)
+    .clk      (clk),
+    .rst      (rst),
+    .want     (div_want),
+    .want_now (div_want_now),
+    .taken    (issue & (fdiv_head | idiv_head)),
+    .allowed  (div_allowed)
   );
 
   jelep_turn u_store_turn (
-    .clk    (clk),
-    .rst    (rst),
-    .want   (store_want),
-    .taken  (issue & store_head),
-    .allowed(store_allowed)
+    .clk      (clk),
+    .rst      (rst),
+    .want     (store_want),
+    .want_now (store_want_now),
+    .taken    (issue & store_head),
+    .allowed  (store_allowed)
   );
 
   // Pick woken or promoted threads ahead of the others

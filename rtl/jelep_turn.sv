@@ -5,6 +5,7 @@ module jelep_turn
   input  logic               clk,
   input  logic               rst,
   input  logic [THREADS-1:0] want,
+  input  logic [THREADS-1:0] want_now,
   input  logic [THREADS-1:0] taken,
   output logic [THREADS-1:0] allowed
 );
@@ -23,7 +24,7 @@ module jelep_turn
   end
 
   // Find the next requester after the holder
-  assign others = want & ~turn;
+  assign others = want_now & ~turn;
   assign above[0] = 1'b0;
   assign later[0] = 1'b0;
   assign earlier[0] = 1'b0;
@@ -37,7 +38,7 @@ module jelep_turn
   assign candidate = (others & above) != '0 ? others & above & ~later : others & ~earlier;
 
   // Pass the turn once the holder has used it or does not want it
-  assign move = ((taken & turn) != '0 || (want & turn) == '0) && others != '0;
+  assign move = ((taken & turn) != '0 || (want_now & turn) == '0) && others != '0;
 
   always_ff @(posedge clk) begin
     if (rst)
