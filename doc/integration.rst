@@ -418,11 +418,12 @@ the first rising edge of the named clock at which the pin has its new level.
        rises there for every thread, so the first operation is taken at
        edge 6. ``load_ready`` rises no earlier than edge 5, and only for a
        thread with an issued load. The bus readies stay low through the
-       second register-bus edge and are high within 4 register-bus edges
+       second register-bus edge and rise just after it, so the first
+       transfer can be made at the third edge
    * - ``axi_rst_n`` rises
      - The bus readies stay low through the second register-bus edge and
-       are high within 4 register-bus edges, so the first transfer can be
-       made at the third edge at the earliest
+       rise just after it, so the first transfer can be made at the third
+       edge
 
 After a bus reset THREAD_ENABLE reads 0xFF, so every thread is enabled.
 

@@ -36,8 +36,10 @@ block's registers. For an input it is the latest arrival after the edge that
 launched it, and the earliest arrival is the edge itself. For an output it is
 the part of the cycle that the receiver uses, so the output settles within
 the period less the budget and the clock uncertainty. In the ``shift`` mode
-``clk`` runs at 10 ns with ``scan_en`` high, and only the scan ports are
-timed. In the ``func`` mode ``scan_en`` is held low.
+``clk`` runs at 10 ns, ``scan_en`` is high while the chains shift, and every
+port, ``scan_en`` among them, has the scan budget of 3,000 ps. Scan shift
+leaves every register undefined, so assert both resets before functional
+use. In the ``func`` mode ``scan_en`` is held low.
 
 Ports
 -----
@@ -183,6 +185,8 @@ Load return, north edge
      - 610
      - One bit a thread, registered. Bit t is high while thread t has an
        issued load without data and a free writeback entry
+
+You may change or withdraw a load offer at any edge, as on the op port.
 
 Store data, north edge
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -616,8 +620,14 @@ order.
      - The thread that holds the unit's turn, or the only thread that wants
        the unit, may issue to it. The turn passes round-robin to the next
        thread that wants the unit once its holder has used it or no longer
-       wants it, so none is starved. A thread whose THREAD_ENABLE bit is low
-       never wants a unit.
+       wants it, so none is starved. A thread wants a unit while its head
+       needs the unit and could issue to it but for the turn, so a thread
+       whose head waits never holds up the others. A head that a writeback
+       grant wakes counts at once when the turn passes, and as the only
+       thread that wants the unit from the next cycle. A busy divider, or a
+       store FIFO with no credit, holds every thread alike and leaves the
+       turn where it is. A thread whose THREAD_ENABLE bit is low never wants
+       a unit.
    * - A flag set and a write of 1 to clear it
      - See `Write timing`_. No flag is lost.
    * - An illegal operation recorded in the core cycle in which a write of 1
@@ -702,10 +712,12 @@ Bus transactions
 The slave holds one write and one read at a time, and the two proceed
 independently. ``s_axi_awready`` is low while a write address is held or a B
 response is owed, and ``s_axi_wready`` while write data is held or a B
-response is owed. ``s_axi_arready`` is low while an R response is owed. A
+response is owed. ``s_axi_arready`` is low while an R response is owed. Each
+of the three is high at every other register-bus edge outside reset. A
 write completes at the edge at which the second of AW and W is taken, and
-``s_axi_bvalid`` rises after that edge. A read returns the value that the
-register held before the edge at which its AR was taken.
+``s_axi_bvalid`` rises just after that edge. ``s_axi_rvalid`` rises just
+after the edge at which AR is taken, and the read returns the value that the
+register held before that edge.
 
 Write timing
 ~~~~~~~~~~~~
@@ -756,8 +768,10 @@ of that edge can make the count start one edge later.
        like any register write.
 
 An operation or load return taken at ``clk`` edges 1 to 4 after ``rst_n``
-falls is lost with the rest of the work in flight. Store data and integer
-results presented at those edges are ordinary transfers.
+falls is lost with the rest of the work in flight. Whether an illegal
+operation taken at those edges shows in ERROR_STATUS before it resets is
+free. Store data and integer results presented at those edges are ordinary
+transfers.
 
 .. list-table::
    :header-rows: 1
@@ -814,12 +828,13 @@ in the table is the first edge at which that access can be taken.
        with an issued load.
    * - ``axi_rst_n`` rises, core out of reset
      - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low
-       through the second ``axi_clk`` edge after ``axi_rst_n`` rises and are
-       high within 4 ``axi_clk`` edges, so the first transfer can happen at
-       the third edge at the earliest.
+       through the second ``axi_clk`` edge after ``axi_rst_n`` rises and
+       rise just after it, so the first transfer can be made at the third
+       edge.
    * - ``rst_n`` rises, bus out of reset
      - The same bus readies stay low through the second ``axi_clk`` edge
-       after ``rst_n`` rises and are high within 4 ``axi_clk`` edges.
+       after ``rst_n`` rises and rise just after it, so the first transfer
+       can be made at the third edge.
 
 ECO revisions
 -------------

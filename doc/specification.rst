@@ -225,7 +225,8 @@ sign bit count instead. A dividend from 0 to 3 therefore takes 5 cycles.
 The result enters the writeback queue at the end of the cycle in which it is
 offered, unless it is held as described in `Writeback queues`_. An operation
 that depends on an FP64 divide of normal operands can then issue in cycle
-I+35, and so can the next divide.
+I+35, and so can the next divide. The next divide of any kind can issue in
+cycle I + L + 5, where L is the latency in the table.
 
 Note that the divider detects tininess before rounding, while the Interface
 specifies tininess after rounding. The two agree for every result of the
@@ -288,10 +289,19 @@ to the 15 cycles of finding R3 in the Design review.
 The divider and the store FIFO each keep a registered turn. The thread that
 holds the turn, or the only thread that wants the unit, may use it. The turn
 moves to the next thread that wants the unit once the holder has used it or
-no longer wants it. A thread wants a unit only while its THREAD_ENABLE bit is
-set, so a disabled thread never holds up the others. Because issue order
-within a thread is strict, a busy divider stalls only the threads whose head
-is a divide.
+no longer wants it. A thread wants a unit while its head needs the unit and
+could issue to it but for the turn, so a thread whose head waits never holds
+up the others. Its THREAD_ENABLE bit must be set, its head's registers must
+be free, and an FDIV or FSQRT must have its writeback entries. The turn
+passes on that want with this cycle's wakeups, so a head that a grant wakes
+is not passed over, and the grant reaches only the turn register. The rule
+that lets the only thread that wants the unit use it reads the registered
+scoreboard without this cycle's grants, which keeps it off the
+wakeup-select loop, so a woken head counts there from the next cycle. A
+busy divider, or a store FIFO with no credit, holds every thread alike and
+leaves the turn where it is. Because
+issue order within a thread is strict, a busy divider stalls only the
+threads whose head is a divide.
 
 Units
 -----
@@ -990,9 +1000,11 @@ Timing closure
 The flow repairs timing in four places: after placement, after the tree,
 on the global route and, as the post-route timing fix, on the extracted
 routed database. The first three read the functional constraints with
-``scan_en`` left free and give the wakeup-select loop's registers 55 ps of
-extra setup uncertainty, so that the loop keeps its 50 ps margin. The timing
-fix reads the constraints as sign-off does, with the parasitics read first
+``scan_en`` left free. The tree and global-route stages and the timing
+fix's setup step (``flow/fix_setup.tcl``) give the wakeup-select loop's
+registers 55 ps of extra setup uncertainty, so that the loop keeps its 50 ps
+margin, and placement repairs without it. The timing fix reads the
+constraints of each mode as sign-off does, with the parasitics read first
 so that the port budgets count from the same reference register. The
 post-route timing fix is part of the base revision's flow (``make
 timing-fix``, ``flow/fix_*.tcl``, ``build/flow/fix.odb``). It is not one of

@@ -31,24 +31,24 @@ echo "ci: flow through scan replacement (log build/ci/flow.log)"
 make scan THREADS="$THREADS" >build/ci/flow.log 2>&1
 flow_status=$?
 
-# Judge the constraints and taps while global placement runs
-early_status=1
-early_pid=""
+# Run the flow through global placement
 if [ "$flow_status" -eq 0 ]; then
-    echo "ci: early sign-off on the scan-replaced floorplan (log build/ci/early.log)"
-    signoff run signoff/jelep_fpu.toml --early build/flow/scan.odb --out build/signoff/early -j 2 \
-        >build/ci/early.log 2>&1 &
-    early_pid=$!
-
     echo "ci: flow through global placement"
     make gpl THREADS="$THREADS" >>build/ci/flow.log 2>&1
     flow_status=$?
 fi
 tail -n 20 build/ci/flow.log
 
-# Hold the placed design to the floorplan and scan targets
+# Judge the placed design's constraints and taps beside the floorplan check
+early_status=1
+early_pid=""
 floorplan_status=1
 if [ "$flow_status" -eq 0 ]; then
+    echo "ci: early sign-off on the placed and stitched database (log build/ci/early.log)"
+    signoff run signoff/jelep_fpu.toml --early build/flow/gpl.odb --out build/signoff/early -j 2 \
+        >build/ci/early.log 2>&1 &
+    early_pid=$!
+
     echo "ci: floorplan and scan targets"
     FLOORPLAN_DB=build/flow/gpl.odb openroad -no_init -no_splash -exit -threads "$THREADS" scripts/check_floorplan.tcl \
         >build/ci/floorplan.log 2>&1

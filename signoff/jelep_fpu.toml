@@ -68,4 +68,4 @@ reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each resp
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, asserted asynchronously and released through two-stage synchronizers"
+reason = "asynchronous reset pins, each sampled by a two-stage synchronizer that asserts and releases its domain's reset at a clock edge"

@@ -163,7 +163,7 @@ Icarus Verilog (the four-state and scan checks), Python 3 and ImageMagick
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command: lock, design, bench, mutants and coverage, each ECO revision's design, bench and mutants, the patch step's fuzz test, the flow through global placement, the floorplan check and the early sign-off run |
+| `make ci` | the test command: lock, design, bench, mutants and coverage, each ECO revision's design, bench and mutants, the patch step's fuzz test, the flow through global placement with the scan chains stitched, then the floorplan check and `signoff run --early` on that placed database (`build/flow/gpl.odb`) |
 | `make place` | synthesis, floorplan, power grid, scan, global placement and placement into `build/flow/` |
 | `make cts`, `make route`, `make timing-fix` | the clock tree with the scan chains in clock-tree order, routing with fill, and the post-route timing fix on the extracted routed database |
 | `make final`, `make views` | the final database and GDS, then the hand-off views in `build/flow/views/`: GDS, LEF with the keep-out open, netlist, Liberty at SS and FF (one session a corner, no driving cell on the clock), SPEF for SS and FF (one extraction, since the kit has one rule set) and SDC for `func` and `shift` |
@@ -194,7 +194,7 @@ Where each check runs:
 | mutants of base, eco1, eco2 and eco12 | yes | yes |
 | coverage of the base | yes | yes |
 | ECO patch step on a hunk that needs fuzz | yes | no |
-| flow through global placement, floorplan check, early sign-off | yes | the whole flow and the full sign-off |
+| flow through global placement, floorplan check and early sign-off on the placed database | yes | the whole flow and the full sign-off |
 | grid and macro check, step report | no | on eco1, eco2 and eco12, and the grid check's bad copies on eco12 |
 | scan shift, clock report, floorplan check, cell count | no | on every revision's final database |
 | four-state reset simulation | no | on the base's RTL |
