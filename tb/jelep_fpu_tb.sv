@@ -2364,6 +2364,113 @@ module jelep_fpu_tb;
     store_ready_mode = STORE_READY_HIGH;
   endtask
 
+  // Heads that wait on the scoreboard beside the divider and store turns
+  localparam int TURN_STORE = 0;
+  localparam int TURN_FDIV = 1;
+  localparam int TURN_FSQRT = 2;
+  localparam int TURN_SETTLE = 10;
+
+  // Bounds in cycles from the first operation taken
+  // The divider latencies are the longest integer divide and an FP64 FDIV up to its dependent issue.
+  // The margin covers the op queue, the stages around the divider and the store port.
+  localparam int TURN_STORE_BOUND = 12;
+  localparam int TURN_IDIV_LATENCY = 36;
+  localparam int TURN_FDIV_LATENCY = 35;
+  localparam int TURN_MARGIN = 12;
+
+  // Wait for count stores and integer results of thread b, all within bound edges of its first operation taken
+  task automatic turn_results(int b, int count, int bound, string what);
+    int queued = streams.ops[b].size();
+    longint results = thread_stores[b] + thread_idiv[b];
+    longint start = edge_count;
+    longint first = 0;
+
+    while (thread_stores[b] + thread_idiv[b] < results + count) begin
+      next_drive();
+      if (first == 0 && streams.ops[b].size() < queued)
+        first = edge_count;
+      if (first == 0 && edge_count - start > 100)
+        fail($sformatf("turn_hold: %s: the op port did not take the first operation of thread %0d in 100 cycles", what, b));
+      if (first != 0 && edge_count - first > bound)
+        fail($sformatf("turn_hold: %s: thread %0d had %0d of %0d results %0d cycles after its first operation was taken, required within %0d",
+                       what, b, thread_stores[b] + thread_idiv[b] - results, count, edge_count - first, bound));
+    end
+    $display("turn_hold: %s: %0d results of thread %0d in %0d cycles (bound %0d)", what, count, b, edge_count - first, bound);
+  endtask
+
+  // Hold thread a's load data while an FSTORE, FDIV or FSQRT waits for it, and let thread b use the unit
+  task automatic turn_hold_case(int kind, int a, int b);
+    string head = (kind == TURN_STORE) ? "FSTORE" : (kind == TURN_FDIV) ? "FDIV" : "FSQRT";
+    string what = $sformatf("%s of thread %0d waiting on its load", head, a);
+    int waited = 0;
+    longint released;
+
+    // Park the load without data and the waiting head behind it
+    load_hold[a] = 1'b1;
+    if (kind == TURN_STORE) begin
+      push_load(a, 1, {32'h7E57_0000 + 32'(a), 32'(edge_count)});
+      push_store(a, 1);
+    end else begin
+      push_load(a, 1, $realtobits(kind == TURN_FDIV ? 6.0 : 16.0));
+      if (kind == TURN_FDIV)
+        push_fp(a, OP_FDIV, 2, 1, 8, 0);
+      else
+        push_fp(a, OP_FSQRT, 2, 1, 0, 0);
+      push_store(a, 2);
+    end
+    while (streams.ops[a].size() != 0 || !load_ready[a]) begin
+      next_drive();
+      if (++waited > 100)
+        fail($sformatf("turn_hold: %s: the load of thread %0d did not issue", what, a));
+    end
+    wait_edges(TURN_SETTLE);
+
+    // Stores or divides of the other thread must not wait for the load
+    if (kind == TURN_STORE) begin
+      push_store(b, 3);
+      push_store(b, 5);
+      push_store(b, 7);
+      turn_results(b, 3, TURN_STORE_BOUND, {what, ", three FSTOREs"});
+    end else begin
+      push_idiv(b, OP_DIV, 9, 64'h7FFF_FFFF_FFFF_FFFF, 64'd7);
+      turn_results(b, 1, TURN_IDIV_LATENCY + TURN_MARGIN, {what, ", DIV"});
+    end
+    if (kind == TURN_FDIV) begin
+      push_fp(b, OP_FDIV, 10, 3, 4, 0);
+      push_store(b, 10);
+      turn_results(b, 1, TURN_FDIV_LATENCY + TURN_MARGIN, {what, ", FDIV and the FSTORE of its result"});
+    end
+
+    // Return the load, after which the waiting thread completes
+    if (thread_drained(a))
+      fail($sformatf("turn_hold: %s: thread %0d sent its store before its load data was returned", what, a));
+    load_hold[a] = 1'b0;
+    released = edge_count;
+    wait_streams_done({"turn_hold ", what}, 500);
+    $display("turn_hold: %s: thread %0d completed %0d cycles after its load data was released", what, a, edge_count - released);
+  endtask
+
+  // Withheld loads against the divider and store turns
+  task automatic test_turn_hold();
+    int waiting [4] = '{0, 3, 6, 7};
+    int other [4] = '{1, 6, 3, 0};
+
+    $display("turn_hold: FSTORE, FDIV and FSQRT heads on withheld loads against stores and divides of other threads");
+    for (int t = 0; t < THREADS; t++) begin
+      prime_registers(t);
+      push_load(t, 8, $realtobits(2.0));
+    end
+    store_ready_mode = STORE_READY_HIGH;
+    stream_driver_on = 1'b1;
+    load_driver_on = 1'b1;
+    wait_streams_done("turn_hold setup", 2000);
+
+    for (int pair = 0; pair < 4; pair++)
+      for (int kind = TURN_STORE; kind <= TURN_FSQRT; kind++)
+        turn_hold_case(kind, waiting[pair], other[pair]);
+    $display("turn_hold: %0d cases passed", 4 * 3);
+  endtask
+
   // Load returns against the last writeback entry
   task automatic test_wbdepth();
     int trials = 0;
@@ -2833,6 +2940,15 @@ module jelep_fpu_tb;
     wait (run_started);
     if (test_name == "fairness") begin
       test_fairness();
+      test_turn_hold();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "turn_hold") begin
+      test_turn_hold();
       run_finished = 1'b1;
     end
   end
@@ -2891,7 +3007,7 @@ module jelep_fpu_tb;
     $display("jelep_fpu_tb: out of reset at edge %0d", edge_count);
 
     if (!(test_name inside {"fma64", "fma32", "divsqrt", "idiv", "mix", "workload", "depchain", "regs",
-                            "reset_core", "reset_bus", "fairness", "wbdepth", "wakeup"}))
+                            "reset_core", "reset_bus", "fairness", "wbdepth", "wakeup", "turn_hold"}))
       fail($sformatf("unknown run '%s', give +test=NAME", test_name));
     run_started = 1'b1;
     wait (run_finished);

@@ -52,7 +52,7 @@
      wakeup_returns_placed++;
    endfunction
  
-@@ -2502,32 +2509,99 @@
+@@ -2609,32 +2616,99 @@
      wait_streams_done("bank order setup", 500);
    endtask
  
@@ -165,7 +165,7 @@
      while (!load_ready[loading_thread]) begin
        next_drive();
        if (++waited > 100)
-@@ -2535,7 +2609,7 @@
+@@ -2642,7 +2716,7 @@
      end
      wait_edges(4);
  
@@ -174,7 +174,7 @@
      drive_op(fma, 1'b0);
      waited = 0;
      do begin
-@@ -2545,10 +2619,10 @@
+@@ -2652,10 +2726,10 @@
      end while (!op_taken_now);
      fma_edge = edge_count;
      return_edge = fma_edge + offset;
@@ -187,7 +187,7 @@
        if (edge_count == return_edge - 1) begin
          load_valid = 1'b1;
          load_thread = 3'(loading_thread);
-@@ -2556,8 +2630,10 @@
+@@ -2663,8 +2737,10 @@
        end
        next_drive();
        if (op_valid && op_taken_now) begin
@@ -200,7 +200,7 @@
        end
        if (edge_count == return_edge) begin
          if (!(load_valid && load_taken_now))
-@@ -2565,29 +2641,29 @@
+@@ -2672,29 +2748,29 @@
          load_valid = 1'b0;
        end
        if (edge_count > fma_edge + offset + 100)
@@ -243,7 +243,7 @@
    endtask
  
    // Latencies of each result alone, and the offset at which the two are written in one cycle
-@@ -2701,6 +2777,376 @@
+@@ -2808,6 +2884,376 @@
      expect_register(ADDR_ERROR_STATUS, 32'h0, "ERROR_STATUS after the bank order phase");
    endtask
  
@@ -620,7 +620,7 @@
    // One process for each run, which keeps each compiled process small
    initial begin
      wait (run_started);
-@@ -2842,6 +3288,15 @@
+@@ -2958,6 +3404,15 @@
      if (test_name == "wbdepth") begin
        test_wbdepth();
        test_bank_order();
@@ -636,12 +636,12 @@
        run_finished = 1'b1;
      end
    end
-@@ -2891,7 +3346,7 @@
+@@ -3007,7 +3462,7 @@
      $display("jelep_fpu_tb: out of reset at edge %0d", edge_count);
  
      if (!(test_name inside {"fma64", "fma32", "divsqrt", "idiv", "mix", "workload", "depchain", "regs",
--                            "reset_core", "reset_bus", "fairness", "wbdepth", "wakeup"}))
-+                            "reset_core", "reset_bus", "fairness", "wbdepth", "wakeup", "priority"}))
+-                            "reset_core", "reset_bus", "fairness", "wbdepth", "wakeup", "turn_hold"}))
++                            "reset_core", "reset_bus", "fairness", "wbdepth", "wakeup", "turn_hold", "priority"}))
        fail($sformatf("unknown run '%s', give +test=NAME", test_name));
      run_started = 1'b1;
      wait (run_finished);

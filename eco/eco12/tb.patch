@@ -55,7 +55,7 @@
      wakeup_returns_placed++;
    endfunction
  
-@@ -2561,32 +2571,99 @@
+@@ -2668,32 +2678,99 @@
      wait_streams_done("bank order setup", 500);
    endtask
  
@@ -168,7 +168,7 @@
      while (!load_ready[loading_thread]) begin
        next_drive();
        if (++waited > 100)
-@@ -2594,7 +2671,7 @@
+@@ -2701,7 +2778,7 @@
      end
      wait_edges(4);
  
@@ -177,7 +177,7 @@
      drive_op(fma, 1'b0);
      waited = 0;
      do begin
-@@ -2604,10 +2681,10 @@
+@@ -2711,10 +2788,10 @@
      end while (!op_taken_now);
      fma_edge = edge_count;
      return_edge = fma_edge + offset;
@@ -190,7 +190,7 @@
        if (edge_count == return_edge - 1) begin
          load_valid = 1'b1;
          load_thread = 3'(loading_thread);
-@@ -2615,8 +2692,10 @@
+@@ -2722,8 +2799,10 @@
        end
        next_drive();
        if (op_valid && op_taken_now) begin
@@ -203,7 +203,7 @@
        end
        if (edge_count == return_edge) begin
          if (!(load_valid && load_taken_now))
-@@ -2624,29 +2703,29 @@
+@@ -2731,29 +2810,29 @@
          load_valid = 1'b0;
        end
        if (edge_count > fma_edge + offset + 100)
@@ -246,7 +246,7 @@
    endtask
  
    // Latencies of each result alone, and the offset at which the two are written in one cycle
-@@ -3057,6 +3136,568 @@
+@@ -3164,6 +3243,568 @@
      backpressure_race();
    endtask
  
@@ -815,7 +815,7 @@
    // One process for each run, which keeps each compiled process small
    initial begin
      wait (run_started);
-@@ -3204,6 +3845,24 @@
+@@ -3320,6 +3961,24 @@
      if (test_name == "wbdepth") begin
        test_wbdepth();
        test_bank_order();
@@ -840,12 +840,12 @@
        run_finished = 1'b1;
      end
    end
-@@ -3261,7 +3920,8 @@
+@@ -3377,7 +4036,8 @@
      $display("jelep_fpu_tb: out of reset at edge %0d", edge_count);
  
      if (!(test_name inside {"fma64", "fma32", "divsqrt", "idiv", "mix", "workload", "depchain", "regs",
--                            "reset_core", "reset_bus", "fairness", "wbdepth", "wakeup", "backpressure"}))
-+                            "reset_core", "reset_bus", "fairness", "wbdepth", "wakeup", "backpressure", "priority",
+-                            "reset_core", "reset_bus", "fairness", "wbdepth", "wakeup", "turn_hold", "backpressure"}))
++                            "reset_core", "reset_bus", "fairness", "wbdepth", "wakeup", "turn_hold", "backpressure", "priority",
 +                            "priority_backpressure"}))
        fail($sformatf("unknown run '%s', give +test=NAME", test_name));
      run_started = 1'b1;

@@ -227,7 +227,7 @@
    endtask
  
    // Stream divides or stores on the threads of a mask, FMAs on the others, and check the share of each streaming thread
-@@ -2701,6 +2760,303 @@
+@@ -2808,6 +2867,303 @@
      expect_register(ADDR_ERROR_STATUS, 32'h0, "ERROR_STATUS after the bank order phase");
    endtask
  
@@ -531,7 +531,7 @@
    // One process for each run, which keeps each compiled process small
    initial begin
      wait (run_started);
-@@ -2795,6 +3151,12 @@
+@@ -2902,6 +3258,12 @@
    initial begin
      wait (regs_phase == 5);
      race_error_status();
@@ -544,7 +544,7 @@
      expect_register(ADDR_THREAD_ENABLE, 32'hFF, "THREAD_ENABLE at the end");
      run_finished = 1'b1;
    end
-@@ -2848,6 +3210,14 @@
+@@ -2964,6 +3326,14 @@
  
    initial begin
      wait (run_started);
@@ -559,12 +559,12 @@
      if (test_name == "wakeup") begin
        test_wakeup();
        run_finished = 1'b1;
-@@ -2891,7 +3261,7 @@
+@@ -3007,7 +3377,7 @@
      $display("jelep_fpu_tb: out of reset at edge %0d", edge_count);
  
      if (!(test_name inside {"fma64", "fma32", "divsqrt", "idiv", "mix", "workload", "depchain", "regs",
--                            "reset_core", "reset_bus", "fairness", "wbdepth", "wakeup"}))
-+                            "reset_core", "reset_bus", "fairness", "wbdepth", "wakeup", "backpressure"}))
+-                            "reset_core", "reset_bus", "fairness", "wbdepth", "wakeup", "turn_hold"}))
++                            "reset_core", "reset_bus", "fairness", "wbdepth", "wakeup", "turn_hold", "backpressure"}))
        fail($sformatf("unknown run '%s', give +test=NAME", test_name));
      run_started = 1'b1;
      wait (run_finished);
