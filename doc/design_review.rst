@@ -286,6 +286,34 @@ changes, are listed below.
        in ``make signoff``, and ``make grid-check-fault``, which sees the
        check fail on a cut strap and on a moved macro.
 
+The repair of the unit turns (W11 below) changes how a turn passes, so it
+was reviewed in the same way before its layout run, against the
+requirements, the specification and the changed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R18
+     - With the want read from the registered scoreboard alone, thread 0
+       runs a chain of dependent FDIVs and thread 1 independent FDIVs.
+       Thread 0's result is granted in the cycle in which the divider frees
+       and thread 1, the holder, issues. Thread 0 does not yet want the
+       unit, so the turn stays with thread 1, and the divider goes to
+       threads 0, 1, 1, 0, 1, 1. A holder woken in its own wake cycle can
+       lose the turn in the same way.
+     - moderate
+     - The turn passes, and the holder keeps it, on a want that counts
+       this cycle's wakeup. Only the sole-requester rule keeps the
+       registered want, so the grant reaches the turn register alone.
+     - Bench run ``fairness``, phase ``turn_hold``, a dependent FDIV chain
+       against a stream of independent FDIVs
+
 The reviewers also worked through these points and found them sound: the
 outline (about 193 um by 129 um at 46%), the two macro rows (about 107 um each
 beside the 39 um keep-out), the pin count of each edge, the port budgets
@@ -310,7 +338,8 @@ Weaknesses found during closure
 -------------------------------
 
 These faults were found while the base revision was closed, after the
-reviews. Each is listed with the run that showed it and what became of it.
+reviews, or after release 1.1 (W11 to W13). Each is listed with the run that
+showed it and what became of it.
 
 .. list-table::
    :header-rows: 1
@@ -404,3 +433,35 @@ reviews. Each is listed with the run that showed it and what became of it.
        next respin of the base, extract the sized and shift-repaired
        netlist before the hold repair.
      - signoff-5, timing-fix log
+   * - W11
+     - A thread whose head needs the divider or the store port but waits on
+       the scoreboard keeps that unit's turn. Thread A takes FLOAD f1 and
+       FSTORE f1 and the core withholds the load data. The store turn
+       passes to A, and three FSTOREs of thread B, whose registers are
+       free, are not offered on ``store_valid`` in the next 600 cycles. An
+       FDIV or FSQRT of f1 holds the divider turn against B's integer DIV
+       in the same way.
+     - A thread wants a unit only while its head could issue to it but
+       for the turn, with its registers free and, for FDIV and FSQRT, its
+       writeback entries there. The sole-requester rule reads the
+       registered scoreboard without this cycle's grant, so it stays off
+       the wakeup-select loop. The turn passes on the want with the grant
+       (R18). The base RTL is changed and the whole flow runs again, with
+       the ECO revisions on the new base.
+     - Bench run ``fairness``, phase ``turn_hold``; signoff-8
+   * - W12
+     - The shift constraints held ``scan_en`` at 1 by case analysis and the
+       functional constraints at 0, so no sign-off mode timed the
+       scan-enable tree to the SE pins and clock-gate test enables, about
+       1.8 ns at SS behind the pin (place-2).
+     - ``scan_en`` is free in ``shift`` with the scan budget of 3,000 ps,
+       so its tree is timed for setup and hold against the 10 ns clock.
+     - signoff-8, ``shift`` at SS and FF
+   * - W13
+     - CI ran ``signoff run --early`` on the scan-replaced floorplan, before
+       global placement, where the chains are unstitched and no standard
+       cell is placed, so undriven inputs, the scan outputs' delays, the
+       exceptions' paths and the tap rule went unjudged.
+     - CI runs it on ``build/flow/gpl.odb``, the database that it places
+       and stitches, beside the floorplan check.
+     - CI

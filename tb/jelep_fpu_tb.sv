@@ -2469,6 +2469,78 @@ module jelep_fpu_tb;
       for (int kind = TURN_STORE; kind <= TURN_FSQRT; kind++)
         turn_hold_case(kind, waiting[pair], other[pair]);
     $display("turn_hold: %0d cases passed", 4 * 3);
+    turn_chain_case();
+  endtask
+
+  // Dependent FDIV chain against independent FDIVs
+  localparam int CHAIN_DIVIDES = 29;
+  localparam int CHAIN_SKIP = 4;
+  localparam int CHAIN_WINDOW = 24;
+  localparam int CHAIN_PERIOD = 40;
+
+  // Destinations of the divides, every register but f0 and the operands f11 and f12
+  function automatic int chain_register(int step);
+    return step < 10 ? step + 1 : step + 3;
+  endfunction
+
+  // Run a dependent FDIV chain on thread 0 against independent FDIVs of thread 1, so that each result of thread 0
+  // wakes its next FDIV in the cycle in which thread 1 issues. Hold the stores behind the divides, because a store
+  // between two FDIVs of thread 1 would pass the turn whatever the rule.
+  task automatic turn_chain_case();
+    string what = "dependent FDIV chain of thread 0 against independent FDIVs of thread 1";
+    int bound = CHAIN_WINDOW / 2 - 1;
+    int counts [2] = '{0, 0};
+    int waiting [2];
+    int seen = 0;
+    longint opening;
+    string order = "";
+
+    $display("turn_hold: %s", what);
+
+    // Load the operands
+    push_load(0, 11, 64'h3FF8_0000_0000_0000);
+    push_load(0, 12, 64'h3FEF_EDCB_A987_6543);
+    push_load(1, 11, 64'h4009_21FB_5444_2D18);
+    push_load(1, 12, 64'h4005_BF0A_8B14_5769);
+    wait_streams_done("turn_hold chain setup", 500);
+
+    // Queue the divides, then the stores of every result
+    for (int step = 0; step < CHAIN_DIVIDES; step++) begin
+      push_fp(0, OP_FDIV, chain_register(step), step == 0 ? 11 : chain_register(step - 1), 12, 0);
+      push_fp(1, OP_FDIV, chain_register(step), step % 2 == 0 ? 11 : 12, step % 2 == 0 ? 12 : 11, 0);
+    end
+    for (int step = 0; step < CHAIN_DIVIDES; step++) begin
+      push_store(0, chain_register(step));
+      push_store(1, chain_register(step));
+    end
+
+    // Count the refills of the op port once the queues are full. Each one follows an issue of the same thread.
+    opening = edge_count + CHAIN_SKIP * CHAIN_PERIOD;
+    for (int t = 0; t < 2; t++)
+      waiting[t] = streams.ops[t].size();
+    while (seen < CHAIN_WINDOW) begin
+      next_drive();
+      if (edge_count > opening + CHAIN_PERIOD * (CHAIN_WINDOW + 2))
+        fail($sformatf("turn_hold: %s: only %0d divides in %0d cycles", what, seen, edge_count - opening));
+      for (int t = 0; t < 2; t++) begin
+        if (edge_count > opening && streams.ops[t].size() < waiting[t]) begin
+          counts[t]++;
+          order = {order, $sformatf(" %0d", t)};
+          seen++;
+        end
+        waiting[t] = streams.ops[t].size();
+      end
+    end
+    $display("turn_hold: divider order%s", order);
+    $display("turn_hold: thread 0 got %0d and thread 1 got %0d of %0d divides (bound %0d each)",
+             counts[0], counts[1], CHAIN_WINDOW, bound);
+    if (counts[0] < bound || counts[1] < bound)
+      fail($sformatf("R18: turn_hold: %s: thread 0 got %0d and thread 1 got %0d of %0d divides, each needs at least %0d (divider order%s)",
+                     what, counts[0], counts[1], CHAIN_WINDOW, bound, order));
+
+    // Finish the streams, which checks every result
+    wait_streams_done("turn_hold chain", CHAIN_PERIOD * 2 * CHAIN_DIVIDES);
+    $display("turn_hold: %s passed at edge %0d", what, edge_count);
   endtask
 
   // Load returns against the last writeback entry
