@@ -13,7 +13,18 @@ after it.
 
 ![Final layout of the base, run signoff-3](runs/signoff_3.png)
 
-The design is signed off. One `make signoff THREADS=8` from a clean
+The head of `main` is not signed off yet. After release 1.1 the base RTL
+was repaired, so that a thread whose head waits on the scoreboard no longer
+keeps the divider or store turn (design review W11 and R18), `scan_en` is
+timed in the `shift` mode (W12), and CI judges the early sign-off on the
+placed database (W13). The RTL and constraints of the base change, so every
+revision is built again on the new base in run signoff-8, one `make
+signoff` from a clean checkout begun at commit 7721c4b
+([runs/signoff_8.rst](runs/signoff_8.rst)). Until that run gives SIGNOFF
+PASS on all four revisions, the figures below are those of release 1.1 and
+its RTL, and the release 1.1 sign-off does not cover the current RTL.
+
+Releases 1.0 and 1.1 are signed off. One `make signoff THREADS=8` from a clean
 checkout (run signoff-5) built the base and both ECO revisions to GDS and
 hand-off views, gave SIGNOFF PASS on all three (base with 28 checks, eco1
 and eco2 with 29 each) and passed every project check. `signoff run
@@ -45,9 +56,12 @@ release 1.1 is tagged `v1.1` (see Releases below).
 
 The RTL is frozen, with the outline below fixed in `flow/floorplan.tcl`.
 After freeze an RTL change needs a reason from a report, a review finding or
-a failing test, stated in its commit. One such change has been made: both
-reset pins are now synchronized on assertion as well as release (design
-review R12, commit 4cf1065), and the whole flow ran again on it. The ECO
+a failing test, stated in its commit. Two such changes have been made, and
+the whole flow runs again on each: both reset pins are synchronized on
+assertion as well as release (design review R12, commit 4cf1065), and the
+divider and store turns count only a thread whose head could issue but for
+the turn (W11 and R18, commits 2557530 and 7721c4b, with the failing bench
+phase `turn_hold`). The ECO
 revisions change the RTL only through the patches in `eco/`.
 
 ## Releases
