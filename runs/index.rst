@@ -266,6 +266,16 @@ estimates.
      - 0
      - 7,768.7 (final)
      - `Both changes on eco2's final database <eco12_1.rst>`_
+   * - signoff-8
+     - 2557530, then 7721c4b (pulled to b03c600)
+     - ``make signoff`` of the four revisions on the repaired turns and the timed ``scan_en``, from a clean checkout; the first start stopped after placement for finding R18, the second under way (base in detailed route at the time of the record)
+     - +24.1 (global route, flow view with the loop's extra 55 ps)
+     - 0.0
+     - +8.4 (global route)
+     - 0
+     - in progress
+     - 6,549.8 (synthesis, before scan)
+     - `Repaired turns and timed scan enable, signoff-8 <signoff_8.rst>`_
 
 Cell area is the standard-cell area after scan replacement, which sets the
 outline. Trial synthesis gives the range over the five depths before scan.

@@ -1,0 +1,95 @@
+Repaired turns and timed scan enable, signoff-8
+================================================
+
+signoff-8 builds every revision again on the repaired base: one ``make
+signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean clone with an empty
+``build/``. The base RTL now counts a thread as wanting the divider or the
+store port only while its head could issue but for the turn (design review
+W11 and R18), and the ``shift`` constraints leave ``scan_en`` free with the
+scan budget of 3,000 ps instead of holding it at 1 (W12).
+
+First start, stopped at placement
+---------------------------------
+
+The first start at commit 2557530 carried the first form of the repair, in
+which the turn also passed on the want read from the registered scoreboard.
+The review of that change found that a head woken in the cycle in which the
+holder issues was passed over (R18): on a full-chip case the divider went to
+threads 0, 1, 1, 0, 1, 1. The start was stopped after placement, about 20
+minutes in, and commit 7721c4b gives the turn a second want that counts this
+cycle's wakeup. Its placement had read::
+
+    place: worst_setup_slack_ps 19.9
+    place: loop_setup_slack_ps 20.6
+
+Second start
+------------
+
+The run began again at commit 7721c4b in a new clone and an empty build
+folder. The checkout was pulled to b03c600 during the base's detailed
+route. Those commits add the bench phase ``turn_hold``, regenerate the ECO
+test patches, change CI and documents, and reword the reset crossing's
+reason, and they change no input of a base stage.
+
+The synthesized netlist has 53,954 standard cells (release 1.1: 53,526).
+Stage times from ``build/checks/stage_times.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - signoff-6 (s)
+     - signoff-8 (s)
+   * - synth
+     - 113
+     - 139
+   * - floorplan, pdn, scan
+     - 6, 6, 5
+     - 6, 6, 6
+   * - gpl
+     - 216
+     - 293
+   * - place
+     - 107
+     - 104
+   * - cts
+     - 532
+     - 704
+
+The stages read::
+
+    place: worst_setup_slack_ps 19.6, loop_setup_slack_ps 23.5 (no loop uncertainty)
+    cts: worst_setup_slack_ps 18.1, hold 4.0 ps, shift hold 4.1 ps
+    cts clock report at SS: loop_setup_slack_ps 74.9, macro lead 121.7 to 147.3 ps
+    route: before repair, setup -93.8 ps, hold 0.2 ps
+    route: round 2, overflow 0, setup 24.1 ps
+    route: global route overflow 0, setup 24.1 ps, hold 8.4 ps
+    [INFO DRT-0199]   Number of violations = 24018.
+
+The global route ends with 24.1 ps of setup in the flow's view, where
+release 1.1's read -0.0 ps, and the detailed route's first iteration took
+14 minutes.
+
+Early sign-off on the placed database
+-------------------------------------
+
+``signoff run --early`` on this run's ``gpl.odb`` (the first start's, at
+2557530) passed lock, placement (taps), exceptions, constrained and sdc in
+99 s, with 33,743 timed endpoints and 5 exceptions matching 8 endpoints.
+CI runs it there now. Local CI from a fresh clone with an empty HOME at
+b03c600 passed in 655 s on 4 threads beside the detailed route.
+
+Bench, coverage and mutants
+---------------------------
+
+``signoff run --only lock,design,bench,mutants,coverage`` at 8306898 passed:
+lines 99.9%, branches 99.5%, mutants 100% of the draw and 95% of the
+control draw, with the known divider survivor (W8). Independent FMAs 970
+per 1,000 cycles, dependent interval 8 cycles.
+
+Status
+------
+
+At the time of this record the base's detailed route is running. Nothing
+of the base has been signed off on this RTL, and eco1, eco2 and eco12 have
+not been built on the new base.
