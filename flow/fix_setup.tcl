@@ -28,17 +28,21 @@ foreach inst [$block getInsts] {
 }
 close $record
 
+# Upsize the drivers of pins over the slew limit
+# Register clock pins are held to 58 ps at SS. Sign-off allows 60 ps at TT, and SS reads about 4%
+# above TT on the clock leaves. An upsized clock buffer clocks its sinks earlier, which costs their
+# input paths setup, so this comes before the setup repair. The incremental global route must be
+# open while cells change, or the router's callback crashes.
+remove_fillers
+global_route -start_incremental
+flow_upsize_slew_drivers fix_setup 58
+
 # Repair setup by sizing alone
 # Buffering builds a net's tree from its global route, and the routed database does not hold one for
 # every net (RSZ-0074). Pin swaps and buffer removal would rewire cells that are otherwise untouched.
-# The incremental global route must be open while cells change, or the router's callback crashes.
-remove_fillers
-global_route -start_incremental
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning -setup_margin 15
 
-# Upsize the drivers of pins over the slew limit
-# Register clock pins are held to 58 ps at SS. Sign-off allows 60 ps at TT, and SS reads about 4%
-# above TT on the clock leaves.
+# Upsize again where the repair's sizing left a pin over the limit
 flow_upsize_slew_drivers fix_setup 58
 set slew_violations [sta::max_slew_violation_count]
 puts "fix_setup: $slew_violations pins over the slew limit"
