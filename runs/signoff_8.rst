@@ -55,6 +55,9 @@ Stage times from ``build/checks/stage_times.txt``:
    * - cts
      - 532
      - 704
+   * - route, whole stage
+     - 5,602
+     - 5,533
 
 The stages read::
 
@@ -65,10 +68,38 @@ The stages read::
     route: round 2, overflow 0, setup 24.1 ps
     route: global route overflow 0, setup 24.1 ps, hold 8.4 ps
     [INFO DRT-0199]   Number of violations = 24018.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 07:33:20, elapsed time = 01:00:07, memory = 20360.00 (MB), peak = 23657.43 (MB)
+    route: drc_markers 0
+    route: antenna_violations 0
+    route: wire_length_um 511189
 
 The global route ends with 24.1 ps of setup in the flow's view, where
-release 1.1's read -0.0 ps, and the detailed route's first iteration took
-14 minutes.
+release 1.1's read -0.0 ps, and the detailed route ended with no marker
+after one hour (release 1.1: 513,183 um of wire).
+
+Timing fix, third start
+-----------------------
+
+The timing fix's setup session read the routed base at 17.0 ps at SS on
+``route.spef`` and resized nothing under its 15 ps margin. The slew
+upsizing that followed made ``regfile_clock_buffer_bank2_AB`` a BUFx24
+instead of a BUFx12, which clocked the two macros it drives 13.7 ps earlier
+and left their write data from the writeback head at 4.9 ps::
+
+    fix_setup: routed setup 17.0 ps at SS, read on route.spef
+    fix_setup: slew round 1, 9 of 9 drivers upsized
+    fix_setup: setup 4.9 ps at SS after sizing, read on route.spef
+
+    regfile_clock_buffer_bank2_AB/Y (BUFx12_ASAP7_75t_L)   96.6 ps   slack 18.7 ps (route.odb)
+    regfile_clock_buffer_bank2_AB/Y (BUFx24_ASAP7_75t_L)   82.5 ps   slack 4.9 ps (fix_setup.odb)
+
+Release 1.1 lost 11.6 ps from the fix's figure to sign-off, so the run was
+stopped in the fix's incremental route. Commit 2556d0e upsizes the slew
+drivers before the setup repair and once more after it. On the same
+``route.odb`` and ``route.spef`` the session then ends at 17.0 ps with 10
+cells resized. The run was started a third time in the same checkout,
+pulled to 2556d0e, and every stage through the route kept its hash stamp.
 
 Early sign-off on the placed database
 -------------------------------------
@@ -90,6 +121,6 @@ per 1,000 cycles, dependent interval 8 cycles.
 Status
 ------
 
-At the time of this record the base's detailed route is running. Nothing
+At the time of this record the base's timing fix is running. Nothing
 of the base has been signed off on this RTL, and eco1, eco2 and eco12 have
 not been built on the new base.
