@@ -56,7 +56,7 @@ eco_inputs_change = $(ECO_START_DB_$(1)) $(ECO_START_SPEF_$(1)) $(ECO_SCRIPT_$(1
 	constraints/func/jelep_fpu.sdc
 eco_inputs_route = $(ECO_START_DB_$(1)) $(ECO_BUILD)/$(1)/$(1).odb eco/routing.tcl flow/setup.tcl
 eco_inputs_fix = $(ECO_BUILD)/$(1)/eco.odb flow/setup.tcl flow/extract.tcl flow/corners.tcl flow/signoff_view.tcl \
-	flow/fix_setup.tcl flow/fix_shift.tcl flow/shift_hold.tcl flow/fix_route.tcl constraints/func/jelep_fpu.sdc \
+	flow/fix_setup.tcl flow/fix_shift.tcl flow/shift_hold.tcl flow/fix_slew.tcl flow/fix_route.tcl constraints/func/jelep_fpu.sdc \
 	constraints/shift/jelep_fpu.sdc
 eco_inputs_final = $(ECO_BUILD)/$(1)/fix.odb flow/setup.tcl flow/final.tcl constraints/func/jelep_fpu.sdc
 
@@ -161,6 +161,7 @@ $(ECO_BUILD)/$(1)/fix.odb: $(ECO_BUILD)/$(1)/fix.hash
 	    flow/extract.tcl
 	FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) $(ECO_RUN) -log $(ECO_BUILD)/$(1)/fix_setup.log flow/fix_setup.tcl
 	FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) $(ECO_RUN) -log $(ECO_BUILD)/$(1)/fix_shift.log flow/fix_shift.tcl
+	FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) $(ECO_RUN) -log $(ECO_BUILD)/$(1)/fix_slew.log flow/fix_slew.tcl
 	for attempt in 1 2; do \
 	    echo "eco: routing the $(1) timing fix, attempt $$$$attempt"; \
 	    FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) $(ECO_ROUTE_RUN) -log $(ECO_BUILD)/$(1)/fix_route_$$$$attempt.log \

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] signoff_view.tcl]
-flow_open_signoff fix_shift FF
+flow_open_signoff fix_slew FF
 set block [ord::get_db_block]
 
 # Cells and layers
@@ -203,7 +203,7 @@ if {$markers > 0} {
 # Save
 # Timing of the routed fix is read on its extracted parasitics by the clock reports that follow.
 set setup_lines {}
-foreach phase {fix_setup fix_shift} {
+foreach phase {fix_setup fix_shift fix_slew} {
     set report [open $flow_dir/$phase.rpt]
     lappend setup_lines {*}[split [string trim [read $report]] \n]
     close $report

@@ -24,7 +24,7 @@ FLOW_INPUTS_gpl = $(FLOW_DIR)/scan.odb flow/setup.tcl flow/gpl.tcl flow/scan_cha
 FLOW_INPUTS_place = $(FLOW_DIR)/gpl.odb flow/setup.tcl flow/place.tcl flow/hold_report.tcl constraints/func/jelep_fpu.sdc
 FLOW_INPUTS_cts = $(FLOW_DIR)/place.odb flow/setup.tcl flow/corners.tcl flow/signoff_view.tcl flow/cts.tcl flow/scan_reorder.tcl flow/cts_shift.tcl flow/shift_hold.tcl constraints/func/jelep_fpu.sdc constraints/shift/jelep_fpu.sdc
 FLOW_INPUTS_route = $(FLOW_DIR)/cts.odb flow/setup.tcl flow/corners.tcl flow/route.tcl constraints/func/jelep_fpu.sdc
-FLOW_INPUTS_fix = $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef flow/setup.tcl flow/corners.tcl flow/signoff_view.tcl flow/fix_setup.tcl flow/fix_shift.tcl flow/shift_hold.tcl flow/fix_route.tcl constraints/func/jelep_fpu.sdc constraints/shift/jelep_fpu.sdc
+FLOW_INPUTS_fix = $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef flow/setup.tcl flow/corners.tcl flow/signoff_view.tcl flow/fix_setup.tcl flow/fix_shift.tcl flow/shift_hold.tcl flow/fix_slew.tcl flow/fix_route.tcl constraints/func/jelep_fpu.sdc constraints/shift/jelep_fpu.sdc
 
 FLOW_INPUTS_final = $(FLOW_DIR)/fix.odb flow/setup.tcl flow/final.tcl constraints/func/jelep_fpu.sdc
 
@@ -133,6 +133,7 @@ $(FLOW_DIR)/fix.odb: $(FLOW_DIR)/fix.hash
 	rm -f $(FLOW_DIR)/fix_access_nets.txt
 	$(FLOW_RUN) -log $(FLOW_DIR)/fix_setup.log flow/fix_setup.tcl
 	$(FLOW_RUN) -log $(FLOW_DIR)/fix_shift.log flow/fix_shift.tcl
+	$(FLOW_RUN) -log $(FLOW_DIR)/fix_slew.log flow/fix_slew.tcl
 	@for attempt in 1 2; do \
 	    echo "flow: routing the timing fix, attempt $$attempt"; \
 	    $(FLOW_RUN) -log $(FLOW_DIR)/fix_route_$$attempt.log flow/fix_route.tcl; status=$$?; \

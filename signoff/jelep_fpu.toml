@@ -69,3 +69,10 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by a two-stage synchronizer that asserts and releases its domain's reset at a clock edge"
+
+# reset pins in scan shift
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "the same two-stage synchronizers; their flops stay out of the scan chains, so the shift clock samples the pins there as in functional operation"
