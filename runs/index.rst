@@ -267,14 +267,14 @@ estimates.
      - 7,768.7 (final)
      - `Both changes on eco2's final database <eco12_1.rst>`_
    * - signoff-8
-     - 2557530, then 7721c4b (pulled to b03c600)
-     - ``make signoff`` of the four revisions on the repaired turns and the timed ``scan_en``, from a clean checkout; the first start stopped after placement for finding R18, the second under way (base in detailed route at the time of the record)
-     - +24.1 (global route, flow view with the loop's extra 55 ps)
+     - 2557530, then 7721c4b, resumed at 2556d0e and d8fb0b5
+     - ``make signoff`` of the four revisions on the repaired turns and the timed ``scan_en``, from a clean checkout; first start stopped after placement for finding R18; base routed and fixed in the second and third starts, its sign-off FAIL on electrical (a 347.5 ps slew) and crossings (shift entry); fourth start in the timing fix again; ECO revisions not built
+     - +7.3 (sign-off, third start)
      - 0.0
-     - +8.4 (global route)
+     - +5.5
      - 0
-     - in progress
-     - 6,549.8 (synthesis, before scan)
+     - 0
+     - 7,624.8 (final, third start)
      - `Repaired turns and timed scan enable, signoff-8 <signoff_8.rst>`_
 
 Cell area is the standard-cell area after scan replacement, which sets the

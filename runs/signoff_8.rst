@@ -118,9 +118,84 @@ lines 99.9%, branches 99.5%, mutants 100% of the draw and 95% of the
 control draw, with the known divider survivor (W8). Independent FMAs 970
 per 1,000 cycles, dependent interval 8 cycles.
 
+The fix's routing phase then stopped on a pin without an access point, as
+in W1 of the design review, and routed every signal net afresh::
+
+    [ERROR DRT-1231] Pin thread\[4\].u_op_queue.slot\[2\].value\[25\]$_DFF_P_/D does not have access point
+    fix: 6 cells added, 10 resized, 0 moved, 26 nets to route again
+    fix: drc_markers 0
+    stage timing-fix 6372 s
+    stage final 108 s
+
+Base sign-off, third start
+--------------------------
+
+The base's views, xcheck, scan shift, floorplan, clock and cell-count
+checks passed. The clock report at SS read the wakeup-select loop at
++103.9 ps (release 1.1: +100.4 ps) and the macro lead at 123.3 to 142.5 ps.
+``signoff run`` on the base then failed two checks::
+
+    FAIL  crossings    4 of 5 items passed
+            fail unlisted/shift: 2 crossings with no [[crossing]] entry: axi_rst_n (asynchronous) to u_bus_reset.u_stage1 (clk), rst_n (asynchronous) to u_core_reset.u_stage1 (clk).
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst shift_hold_2/A 0.3475 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst shift_hold_2/A 0.3475 ns (at most 0.32)
+    SIGNOFF FAIL jelep_fpu-base (not signed off): 26 passed; failed: crossings, electrical
+
+Every other check passed, ``clocks`` among them, so the registers that
+``scan_en`` now reaches in ``shift`` lie near enough to the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - release 1.1 (signoff-5)
+     - signoff-8, third start
+   * - setup at SS, TT, FF in ``func``
+     - +0.07, +155.4, +233.2 ps
+     - +7.3, +162.0, +221.9 ps
+   * - setup at SS in ``shift``
+     - +744.5 ps
+     - +749.1 ps
+   * - hold at SS, TT, FF (``func`` and ``shift`` alike)
+     - +9.7, +11.2, +5.2 ps
+     - +11.3, +9.2, +5.5 ps
+   * - port skew, register skew, mean latency
+     - 28.5, 52.7, 302.3 ps
+     - 37.0, 73.5, 306.2 ps
+   * - placed cells, wire length
+     - 59,548, 513,207 um
+     - 59,283, 509,387 um
+   * - IR drop, power (estimates)
+     - 1.54%, 99.8 mW
+     - 1.54%, 99.6 mW
+   * - coverage, mutants
+     - 100.0% and 99.7%, 100% and 95%
+     - 99.9% and 99.5%, 100% and 95%
+
+The crossing is a listing gap. With ``scan_en`` free in ``shift`` the reset
+pins' paths to the synchronizers' first stages are judged in that mode
+too, and the ``[[crossing]]`` entry named ``func`` only. A second entry now
+names both pins in ``shift``.
+
+The slew miss is on a delay cell that the shift session put at a chain's
+first flop. It took over a scan-in net that the port buffer ``input9133``
+(BUFx2) drives over about 177 um, and ``route.spef`` names that net without
+the new pin, so neither hold session saw the slew. On placement estimates
+the pin reads 307.7 ps. Commit d8fb0b5 adds the phase ``flow/fix_slew.tcl``
+between the shift and routing phases of the timing fix. It judges only the
+inputs of the cells that the fix added, at SS on placement estimates,
+against 80% of the limit, and upsizes their drivers. On the base's
+``fix_shift.odb`` it upsized ``input9133`` to BUFx4 and nothing else.
+
 Status
 ------
 
-At the time of this record the base's timing fix is running. Nothing
-of the base has been signed off on this RTL, and eco1, eco2 and eco12 have
-not been built on the new base.
+The run was started a fourth time in the same checkout, pulled to
+d8fb0b5, and every stage through the route kept its hash stamp. At the time
+of this record the base's timing fix is running again. eco1 and eco2 had
+begun their changes on the third start's base, which their builds will
+redo on the new one. The base is not signed off on this RTL, and eco1,
+eco2 and eco12 have not been built on it. Their ``[frozen]`` except lists
+still name cells that the release 1.1 layout's fixes resized, so they must
+be renewed from each revision's step report once it is built here.

@@ -20,9 +20,14 @@ timed in the `shift` mode (W12), and CI judges the early sign-off on the
 placed database (W13). The RTL and constraints of the base change, so every
 revision is built again on the new base in run signoff-8, one `make
 signoff` from a clean checkout begun at commit 7721c4b
-([runs/signoff_8.rst](runs/signoff_8.rst)). Until that run gives SIGNOFF
-PASS on all four revisions, the figures below are those of release 1.1 and
-its RTL, and the release 1.1 sign-off does not cover the current RTL.
+([runs/signoff_8.rst](runs/signoff_8.rst)). Its base sign-off at 2556d0e
+gave SIGNOFF FAIL on two checks, a slew of 347.5 ps against 320 ps on a
+shift delay cell and the reset crossing unlisted in `shift`, with setup at
+SS +7.3 ps, hold at FF +5.5 ps and the loop at +103.9 ps. Both are mended
+in commit d8fb0b5 and wait for the run to finish. eco1, eco2 and eco12
+have not been built on the new base. Until that run gives SIGNOFF PASS on
+all four revisions, the figures below are those of release 1.1 and its
+RTL, and the release 1.1 sign-off does not cover the current RTL.
 
 Releases 1.0 and 1.1 are signed off. One `make signoff THREADS=8` from a clean
 checkout (run signoff-5) built the base and both ECO revisions to GDS and
@@ -79,8 +84,8 @@ takes 1.3 to 2.4 times as long as on signoff-6's. eco12's sign-off in the
 fourth start failed `frozen` alone, on nine cells that its own timing fix
 resized and legalization shifted and that its `except` list lacked; the
 list was mended (commit 3338b3e) and the fifth start repeated the own
-checks and all four sign-offs with SIGNOFF PASS. `signoff/pending` keeps one
-`tool:` row:
+checks and all four sign-offs with SIGNOFF PASS. `signoff/pending` holds a
+`tool:` row and two misses of run signoff-8:
 
 - `eco12_interaction_run` (a `tool:` row): the sign-off command's bench
   takes twelve runs at most and the base has twelve (tried again with
@@ -91,6 +96,12 @@ checks and all four sign-offs with SIGNOFF PASS. `signoff/pending` keeps one
   of its own. That phase stands in as the project's check: it runs alone
   with `+test=priority_backpressure`, fails on eco1-only and on eco2-only
   RTL, and passes on eco12's.
+- `jelep_fpu-base:electrical`: 347.5 ps at SS on `shift_hold_2/A` (limit
+  320 ps) in signoff-8's base at 2556d0e, mended by the timing fix's phase
+  `fix_slew` in d8fb0b5, whose routed result is not yet signed off.
+- `jelep_fpu-eco*:frozen`: the ECO revisions' `[frozen]` except lists
+  name cells that the release 1.1 layout's fixes resized. They are renewed
+  from each revision's step report once it is built on the new base.
 
 ## Targets and results
 
