@@ -11,11 +11,8 @@ gds = "$eco_build/eco1/final.gds"
 [frozen]
 start = "$flow_dir/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-    "_83867_", "_69035_", "_69046_", "_69072_", "_69834_", "_69836_", "_83412_", "place7826", "fanout11248",
-    "fanout11559"
-]
-reason = "each is a resized cell that legalization shifted to fit, the head-gate enable driver _83867_ upsized by the change and the nine others by the timing fix's setup sizing at SS; no cell moves without a new size"
+except = ["_84516_", "_84526_", "_84542_"]
+reason = "each is a head-gate enable driver that the change upsizes and legalization shifted to fit; no cell moves without a new size"
 
 # added and moved cells, at most 3% of the base's standard cells
 [[goal]]

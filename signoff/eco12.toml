@@ -15,11 +15,9 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
     "u_load_list.backpressure*", "u_regs.error_backpressure*", "u_regs.write_backpressure_bit*",
     "u_regs.clear_backpressure*", "u_regs.s_axi_rdata[8]*", "u_regs.s_axi_rdata[9]*", "u_regs.s_axi_rdata[10]*",
-    "u_regs.s_axi_rdata[11]*", "_97605__2", "_97606__3", "_97607__4", "_97608__5", "_83867_", "_69035_", "_69046_",
-    "_69072_", "_69834_", "_69836_", "_83412_", "place7826", "fanout11248", "fanout11559", "_66381_", "_66383_",
-    "_66406_", "_69021_", "_69831_", "_70528_", "_70647_", "fanout10963", "place6785"
+    "u_regs.s_axi_rdata[11]*", "_98461__2", "_98462__3", "_98463__4", "_98464__5", "_84516_", "_84526_", "_84542_"
 ]
-reason = "eco2's eleven new registers are sinks added to existing clock leaves, its four tie cells that held ERROR_STATUS bits 11 to 8 low in the base give way to the new read-data registers, _83867_ is the head-gate enable driver that eco1's change upsizes, and the others are cells that the timing fixes resized and legalization shifted to fit: nine by eco2's fix, as in eco1 and eco2, and nine by eco12's own fix, which resizes 55 cells at SS; no cell moves without a new size"
+reason = "eco2's eleven new registers are sinks added to existing clock leaves, its four tie cells that held ERROR_STATUS bits 11 to 8 low in the base give way to the new read-data registers, and the last three are head-gate enable drivers that eco1's change upsizes and legalization shifted to fit; no cell moves without a new size"
 
 # added and moved cells of both steps, at most 3% of the base's standard cells
 [[goal]]
