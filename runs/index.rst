@@ -276,6 +276,16 @@ estimates.
      - 0
      - 7,624.8 (final, third start)
      - `Repaired turns and timed scan enable, signoff-8 <signoff_8.rst>`_
+   * - signoff-9
+     - 6731c9b; rows 65f33cb, lists 162ea31
+     - ``make signoff`` of the four revisions on the repaired base from a clean checkout; base built, SIGNOFF PASS and ``--release`` PASS after a stale pending row was removed; eco2 through its timing fix, eco1 changed, both waiting for routes or sign-off at the time of the record
+     - +9.3 (sign-off, estimate through a macro write port)
+     - 0.0
+     - +5.6
+     - 0
+     - 0
+     - 7,624.9 (final)
+     - `Repaired turns and timed scan enable, signoff-9 <signoff_9.rst>`_
 
 Cell area is the standard-cell area after scan replacement, which sets the
 outline. Trial synthesis gives the range over the five depths before scan.
