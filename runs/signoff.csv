@@ -50,18 +50,18 @@ jelep_fpu-eco12,timed_endpoints,27566
 jelep_fpu-eco12,wire_length_um,527144
 jelep_fpu-eco2,bench_dependent_fma_interval_cycles,8
 jelep_fpu-eco2,bench_independent_fma_per_1000_cycles,970
-jelep_fpu-eco2,cell_area_um2,7665.68
+jelep_fpu-eco2,cell_area_um2,7637.94
 jelep_fpu-eco2,core_area_um2,24837.8
 jelep_fpu-eco2,die_area_um2,26247.8
-jelep_fpu-eco2,eco_changed_cells_pct,0.186404
-jelep_fpu-eco2,eco_moved_not_resized,-10
+jelep_fpu-eco2,eco_changed_cells_pct,0.180487
+jelep_fpu-eco2,eco_moved_not_resized,-6
 jelep_fpu-eco2,excepted_endpoints,8
-jelep_fpu-eco2,exceptions,6
-jelep_fpu-eco2,hold_slack_ns,0.00525
+jelep_fpu-eco2,exceptions,5
+jelep_fpu-eco2,hold_slack_ns,0.006791
 jelep_fpu-eco2,max_delays_ns,1.111
 jelep_fpu-eco2,period_ns,1.111
-jelep_fpu-eco2,power_mw,99.8025
-jelep_fpu-eco2,setup_slack_ns,0.018579
-jelep_fpu-eco2,synth_cells,55328
-jelep_fpu-eco2,timed_endpoints,27566
-jelep_fpu-eco2,wire_length_um,514715
+jelep_fpu-eco2,power_mw,99.5782
+jelep_fpu-eco2,setup_slack_ns,0.019992
+jelep_fpu-eco2,synth_cells,54619
+jelep_fpu-eco2,timed_endpoints,33806
+jelep_fpu-eco2,wire_length_um,512537

@@ -204,3 +204,52 @@ macro lead 122.6 to 142.0 ps at SS and 69.7 to 91.8 ps at FF), cell count
 Its sign-off in ``make signoff`` began two seconds before the pull of
 aa9f9f1 reached the checkout, so it was stopped, and the same command was
 run again on the same build with its own output folder.
+
+eco2 sign-off
+-------------
+
+The second run passed, with the renewed list covering every change::
+
+    PASS  frozen       7 of 7 items passed, 188 s
+            note: clock_tree: frozen.except allows 11 changes
+            note: placement: frozen.except allows 10 changes
+    SIGNOFF PASS jelep_fpu-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - eco2, release 1.1 (signoff-5)
+     - eco2, signoff-9
+   * - setup at SS, TT, FF in ``func``
+     - +18.6, +158.2, +224.9 ps
+     - +20.0, +163.2, +224.7 ps
+   * - setup at SS in ``shift``
+     - +742.1 ps
+     - +751.0 ps
+   * - hold at SS, TT, FF in ``func``
+     - +9.3, +11.0, +5.2 ps
+     - +14.6, +11.6, +6.8 ps
+   * - placed cells, wire length
+     - 59,646, 514,715 um
+     - 59,381, 512,537 um
+   * - mutants on the changed modules
+     - 97%, 95%
+     - 97%, 95% (the two clock-gate survivors of release 1.1)
+
+The base's two worst paths, into a register-file write port, are not
+among eco2's five worst, which start at ``u_fma.x2_b_significand[23]``
+(+20.0 ps). eco2's change does not touch the writeback queues, and these
+paths rest on the macro's typical-only model, so the difference is not
+analysed further here.
+
+Status
+------
+
+At the time of this record eco12's change route was running, eco1 waited
+for its routes, and ``signoff run --release`` on eco2 had begun. eco12 and
+eco1 are not signed off on the new base, and no release includes the
+repaired RTL. A stopped run resumes with the same command in the same
+checkout and build folder, where finished stages keep their hash stamps.
+Any cell that the timing fixes of eco1 and eco12 move must be added to
+their except lists before their sign-off, as eco2's six were.
