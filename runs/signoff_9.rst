@@ -239,9 +239,8 @@ The second run passed, with the renewed list covering every change::
 
 The base's two worst paths, into a register-file write port, are not
 among eco2's five worst, which start at ``u_fma.x2_b_significand[23]``
-(+20.0 ps). eco2's change does not touch the writeback queues, and these
-paths rest on the macro's typical-only model, so the difference is not
-analysed further here.
+(+20.0 ps). eco2's own timing fix resized 12 cells at SS. Whether those
+cells lie on the write-port paths was not checked.
 
 Status
 ------
