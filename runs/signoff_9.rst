@@ -252,3 +252,7 @@ repaired RTL. A stopped run resumes with the same command in the same
 checkout and build folder, where finished stages keep their hash stamps.
 Any cell that the timing fixes of eco1 and eco12 move must be added to
 their except lists before their sign-off, as eco2's six were.
+
+Local CI from a fresh clone of aef022c with an empty ``HOME`` passed in
+about 13 minutes on 4 threads beside eco12's route, the early sign-off on
+``gpl.odb`` among its steps.
