@@ -215,6 +215,11 @@ The second run passed, with the renewed list covering every change::
             note: placement: frozen.except allows 10 changes
     SIGNOFF PASS jelep_fpu-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+``signoff run --release`` on the same build, with its own output folder,
+passed too::
+
+    SIGNOFF PASS jelep_fpu-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 .. list-table::
    :header-rows: 1
 
@@ -245,8 +250,9 @@ cells lie on the write-port paths was not checked.
 Status
 ------
 
-At the time of this record eco12's change route was running, eco1 waited
-for its routes, and ``signoff run --release`` on eco2 had begun. eco12 and
+At the time of this record eco12's change route had ended with 0 markers
+after 2,687 s and its timing fix was running, and eco1 waited for its
+routes. eco12 and
 eco1 are not signed off on the new base, and no release includes the
 repaired RTL. A stopped run resumes with the same command in the same
 checkout and build folder, where finished stages keep their hash stamps.

@@ -24,8 +24,8 @@ signoff-9, one `make signoff` from a clean checkout at commit 6731c9b
 with 28 checks (at 65f33cb, which only drops a stale pending row) and
 `signoff run --release` PASS with 29, with setup at SS +9.3 ps, hold at FF
 +5.6 ps and the wakeup-select loop at +106.7 ps. eco2, built on that base,
-gave SIGNOFF PASS with 29 checks at aa9f9f1, which renews its `[frozen]`
-except list. eco12 and eco1 are not yet built or signed off on the new
+gave SIGNOFF PASS with 29 checks and `--release` PASS with 30 at aa9f9f1,
+which renews its `[frozen]` except list. eco12 and eco1 are not yet built or signed off on the new
 base. Their columns below are release 1.1's, of the old base and RTL, and
 the release 1.1 sign-off does not cover their current RTL.
 
@@ -148,7 +148,7 @@ final database, as `make signoff` runs it.
 | Static IR drop | <= 2.5% per rail | 1.54% (estimate) | 1.54% (estimate) | 1.54% (estimate) | 1.54% (estimate) |
 | Power | | 99.6 mW, 79.8 mW in macros (estimate) | 99.9 mW (estimate) | 99.6 mW (estimate) | 99.9 mW (estimate) |
 | Routing, DRC, LVS | clean | 509,301 um, 0 markers, DRC and LVS pass | 525,522 um, DRC and LVS pass | 512,537 um, DRC and LVS pass | 527,144 um, DRC and LVS pass |
-| Sign-off | SIGNOFF PASS | PASS, 28 checks; release PASS, 29 | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release not yet run | PASS, 29 checks; release PASS, 30 |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks; release PASS, 29 | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 |
 
 The cell figure of about 50,000 was the requirement's estimate. A trial
 synthesis by unit found the FMA, the divider, the select and the queues
