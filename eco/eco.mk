@@ -136,19 +136,20 @@ $(ECO_BUILD)/$(1)/eco.odb: $(ECO_BUILD)/$(1)/route.hash
 	    [ $$$$status -eq 3 ] || break; \
 	done; \
 	test $$$$status -eq 0
-	for corner in SS FF; do \
+	(for corner in SS FF; do \
 	    CLOCK_REPORT_DB=$(abspath $(ECO_BUILD)/$(1))/eco.odb CLOCK_REPORT_CORNER=$$$$corner \
 	    CLOCK_REPORT_OUT=$(abspath $(ECO_BUILD)/$(1))/eco_clock_$$$$corner.rpt FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) \
+	    CLOCK_REPORT_LOOP_FLOOR_PS=0 \
 	    $(ECO_RUN) -log $(ECO_BUILD)/$(1)/eco_clock_$$$$corner.log scripts/clock_report.tcl || exit 1; \
-	done || echo "eco: WARNING, the $(1) clock report failed, see $(ECO_BUILD)/$(1)/eco_clock_*.log"
+	done) || echo "eco: WARNING, the $(1) clock report failed, see $(ECO_BUILD)/$(1)/eco_clock_*.log"
 	$$(MAKE) --no-print-directory $(1)-report
 
 # Report the new cells' slack and their clock leaves' skew, one session for each corner and mode
 $(1)-report:
-	for view in SS:func FF:func FF:shift; do \
+	(for view in SS:func FF:func FF:shift; do \
 	    ECO_REPORT_CORNER=$$$${view%:*} ECO_REPORT_MODE=$$$${view#*:} FLOW_DIR=$(abspath $(ECO_BUILD)/$(1)) \
 	    $(ECO_RUN) -log $(ECO_BUILD)/$(1)/eco_timing_$$$${view%:*}_$$$${view#*:}.log eco/report.tcl || exit 1; \
-	done || echo "eco: WARNING, the $(1) timing report failed, see $(ECO_BUILD)/$(1)/eco_timing_*.log"
+	done) || echo "eco: WARNING, the $(1) timing report failed, see $(ECO_BUILD)/$(1)/eco_timing_*.log"
 
 # Fix the last setup and hold misses with the base's timing-fix stage
 # Rerouting the changed nets moves the wires of their neighbours as well, and the base closes setup at

@@ -152,7 +152,12 @@ report_clock_skew
 
 # Report the wakeup-select loop at SS
 # Its registers are the select cluster, the writeback queues with their bank arbiters and the op queue
-# heads. The loop needs 50 ps of setup slack at SS for the writeback-priority ECO.
+# heads. The base needs 50 ps of setup slack at SS for the writeback-priority ECO, and an ECO revision
+# needs positive slack (CLOCK_REPORT_LOOP_FLOOR_PS=0).
+set loop_floor 50
+if {[info exists ::env(CLOCK_REPORT_LOOP_FLOOR_PS)]} {
+    set loop_floor $::env(CLOCK_REPORT_LOOP_FLOOR_PS)
+}
 set loop_verdict PASS
 if {$corner eq "SS"} {
     set loop_registers {}
@@ -169,7 +174,7 @@ if {$corner eq "SS"} {
     lappend lines "loop_registers [llength $loop_registers]"
     lappend lines [format "loop_setup_slack_ps %.1f" $loop_slack]
     lappend lines "loop_worst_path [get_full_name [get_property $loop_path startpoint]] [get_full_name [get_property $loop_path endpoint]]"
-    if {$loop_slack < 50} {
+    if {$loop_slack < $loop_floor || $loop_slack <= 0} {
         set loop_verdict FAIL
     }
     lappend lines "loop_check $loop_verdict"
@@ -195,5 +200,5 @@ if {$verdict ne "PASS"} {
     error "clock_report: the macro clock lead is outside its window at $corner"
 }
 if {$loop_verdict ne "PASS"} {
-    error "clock_report: the wakeup-select loop has less than 50 ps of setup slack at SS"
+    error "clock_report: the wakeup-select loop has less than $loop_floor ps of setup slack at SS, or none"
 }

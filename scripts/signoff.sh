@@ -69,8 +69,11 @@ revision_checks() {
     run_check "scan_shift_$revision" make scan-shift SCAN_DB="$dir/final.odb" SCAN_WORK="$dir/scan"
     run_check "floorplan_$revision" env FLOORPLAN_DB="$dir/final.odb" \
         openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+    local loop_floor=0
+    [ "$revision" = base ] && loop_floor=50
     for corner in SS FF; do
         run_check "clock_${corner}_$revision" env CLOCK_REPORT_DB="$PWD/$dir/final.odb" CLOCK_REPORT_CORNER=$corner \
+            CLOCK_REPORT_LOOP_FLOOR_PS=$loop_floor \
             CLOCK_REPORT_OUT="$PWD/build/checks/clock_${corner}_$revision.rpt" \
             openroad -no_init -no_splash -exit -threads 4 scripts/clock_report.tcl
     done
