@@ -26,7 +26,8 @@ with 28 checks (at 65f33cb, which only drops a stale pending row) and
 +5.6 ps and the wakeup-select loop at +106.7 ps. eco2, built on that base,
 gave SIGNOFF PASS with 29 checks and `--release` PASS with 30 at aa9f9f1,
 which renews its `[frozen]` except list. eco12 and eco1 are not yet built or signed off on the new
-base. Their columns below are release 1.1's, of the old base and RTL, and
+base. eco12's change route read the wakeup-select loop at +37.4 ps at SS,
+against +62.1 ps in release 1.1, with its timing fix still to run. Their columns below are release 1.1's, of the old base and RTL, and
 the release 1.1 sign-off does not cover their current RTL.
 
 Releases 1.0 and 1.1 are signed off. One `make signoff THREADS=8` from a clean
