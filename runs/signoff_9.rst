@@ -264,8 +264,9 @@ database then read::
 
 Release 1.1's eco12 read +62.1 ps at this point and +78.2 ps after its
 timing fix. The worst path ends at a bank arbiter's priority register,
-whose next state eco1's change computes, so the repaired turn logic in the
-base leaves the priority less room on eco2's database than before.
+whose next state eco1's change computes. Why it lost 25 ps against
+release 1.1 was not traced. eco1's change on the new base alone read
++80.4 ps on placement estimates, against +92.8 ps in release 1.1.
 
 The report was meant to warn, not to stop the stage, but its ``exit 1``
 inside the corner loop left the recipe's shell before the warning. It also
