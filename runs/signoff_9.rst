@@ -284,11 +284,14 @@ from its timing fix.
 Status
 ------
 
-At the time of this record eco1's change route was running, and eco12
-waited for the next start. eco12 and eco1 are not signed off on the new
-base, and no release includes the repaired RTL. A stopped run resumes with
-the same command in the same checkout and build folder, where finished
-stages keep their hash stamps. eco12's loop after its timing fix and in
+eco1's change route ended with 0 markers after 2,863 s (1,695 nets, one
+of them routed afresh after a pin lost access), and its clock report read
+the loop at +55.8 ps at SS with setup at -32.6 ps before its timing fix,
+whose route was running at the time of this record. eco12 waited for the
+next start. eco12 and eco1 are not signed off on the new base, and no
+release includes the repaired RTL. A stopped run resumes with the same
+command in the same checkout and build folder, where finished stages keep
+their hash stamps. eco12's loop after its timing fix and in
 sign-off is the figure to watch.
 Any cell that the timing fixes of eco1 and eco12 move must be added to
 their except lists before their sign-off, as eco2's six were.
