@@ -201,6 +201,7 @@ module jelep_fpu
   logic [THREADS-1:0] grant;
   logic [THREADS-1:0][REGISTERS-1:0] wb_dest;
   logic [THREADS-1:0] entry_ok;
+  logic [THREADS-1:0] entry_ok_now;
   logic [THREADS-1:0] load_ok;
   logic store_credit;
   logic div_idle;
@@ -226,6 +227,7 @@ module jelep_fpu
     .grant        (grant),
     .wb_dest      (wb_dest),
     .entry_ok     (entry_ok),
+    .entry_ok_now (entry_ok_now),
     .load_ok      (load_ok),
     .store_credit (store_credit),
     .div_idle     (div_idle),
@@ -379,6 +381,7 @@ module jelep_fpu
     .wb_dest    (wb_dest),
     .entry_ok   (entry_ok),
     .room_next  (room_next),
+    .entry_ok_now(entry_ok_now),
     .head_dest  (wb_head_dest),
     .head_data  (wb_head_data),
     .flag_set   (flag_set)

@@ -13,6 +13,7 @@ module jelep_select
   input  logic [THREADS-1:0]                grant,
   input  logic [THREADS-1:0][REGISTERS-1:0] wb_dest,
   input  logic [THREADS-1:0]                entry_ok,
+  input  logic [THREADS-1:0]                entry_ok_now,
   input  logic [THREADS-1:0]                load_ok,
   input  logic                              store_credit,
   input  logic                              div_idle,
@@ -98,12 +99,13 @@ module jelep_select
 
     // Count a head as wanting a unit only while it could issue but for the turn
     // The want that lets a sole requester in reads the scoreboard without this cycle's grant, so
-    // that it stays off the wakeup-select loop. The turn passes on the want with the grant, which
-    // reaches only the turn register, so a head that the grant wakes is not passed over.
+    // that it stays off the wakeup-select loop. The turn passes on the want with the registers and
+    // writeback entries that this cycle's grant frees. That reaches only the turn register, and a head
+    // that the grant wakes is not passed over.
     assign head_free[t] = needed_busy == '0;
     assign div_want[t] = head_valid[t] && thread_enable[t] && head_free[t] && (idiv_head[t] || (fdiv_head[t] && entry_ok[t]));
     assign store_want[t] = head_valid[t] && thread_enable[t] && head_free[t] && store_head[t];
-    assign div_want_now[t] = head_valid[t] && thread_enable[t] && !blocked[t] && (idiv_head[t] || (fdiv_head[t] && entry_ok[t]));
+    assign div_want_now[t] = head_valid[t] && thread_enable[t] && !blocked[t] && (idiv_head[t] || (fdiv_head[t] && entry_ok_now[t]));
     assign store_want_now[t] = head_valid[t] && thread_enable[t] && !blocked[t] && store_head[t];
   end
 

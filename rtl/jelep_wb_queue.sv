@@ -25,6 +25,7 @@ module jelep_wb_queue
   output logic                 head_valid,
   output logic [REGISTERS-1:0] head_mask,
   output logic [4:0]           head_dest,
+  output logic                 entry_ok_now,
   output logic [63:0]          head_data,
   output logic [4:0]           head_flags,
   output logic                 entry_ok,
@@ -148,6 +149,9 @@ module jelep_wb_queue
   // claim from the transfer (load_claim) until it is written (load_write).
   assign claims = SUM_BITS'(occupied) + SUM_BITS'(reserved) + SUM_BITS'(load_write);
   assign entry_ok = claims + SUM_BITS'(load_ready) < SUM_BITS'(DEPTH);
+
+  // Count the entry that this cycle's grant frees, for the unit turns alone
+  assign entry_ok_now = entry_ok || (grant && claims + SUM_BITS'(load_ready) == SUM_BITS'(DEPTH));
 
   assign claims_next = claims + SUM_BITS'(load_claim) + SUM_BITS'(reserve);
   assign room_next = claims_next < SUM_BITS'(DEPTH) + SUM_BITS'(grant);

@@ -28,6 +28,7 @@ module jelep_writeback
   output logic [THREADS-1:0][REGISTERS-1:0] wb_dest,
   output logic [THREADS-1:0]                entry_ok,
   output logic [THREADS-1:0]                room_next,
+  output logic [THREADS-1:0]                entry_ok_now,
   output logic [THREADS-1:0][4:0]           head_dest,
   output logic [THREADS-1:0][63:0]          head_data,
   output logic [5*THREADS-1:0]              flag_set
@@ -66,6 +67,7 @@ module jelep_writeback
       .head_valid(head_valid[t]),
       .head_mask (wb_dest[t]),
       .head_dest (head_dest[t]),
+      .entry_ok_now(entry_ok_now[t]),
       .head_data (head_data[t]),
       .head_flags(head_flags[t]),
       .entry_ok  (entry_ok[t]),
