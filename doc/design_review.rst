@@ -306,13 +306,19 @@ requirements, the specification and the changed RTL.
        and thread 1, the holder, issues. Thread 0 does not yet want the
        unit, so the turn stays with thread 1, and the divider goes to
        threads 0, 1, 1, 0, 1, 1. A holder woken in its own wake cycle can
-       lose the turn in the same way.
+       lose the turn in the same way. At ``WB_DEPTH`` 2 the same order
+       follows when thread 0 has an FLOAD after each FDIV whose data
+       returns after the FDIV's result, because the woken FDIV needs both
+       writeback entries while ``load_ready`` is high, and the want still
+       counted the entry that the grant frees as taken.
      - moderate
      - The turn passes, and the holder keeps it, on a want that counts
-       this cycle's wakeup. Only the sole-requester rule keeps the
-       registered want, so the grant reaches the turn register alone.
+       this cycle's wakeup and the writeback entry that its grant frees.
+       Only the sole-requester rule keeps the registered want, so the
+       grant reaches the turn register alone.
      - Bench run ``fairness``, phase ``turn_hold``, a dependent FDIV chain
-       against a stream of independent FDIVs
+       against a stream of independent FDIVs, without and with an FLOAD
+       after each FDIV of the chain
 
 The reviewers also worked through these points and found them sound: the
 outline (about 193 um by 129 um at 46%), the two macro rows (about 107 um each

@@ -292,9 +292,10 @@ moves to the next thread that wants the unit once the holder has used it or
 no longer wants it. A thread wants a unit while its head needs the unit and
 could issue to it but for the turn, so a thread whose head waits never holds
 up the others. Its THREAD_ENABLE bit must be set, its head's registers must
-be free, and an FDIV or FSQRT must have its writeback entries. The turn
-passes on that want with this cycle's wakeups, so a head that a grant wakes
-is not passed over, and the grant reaches only the turn register. The rule
+be free, and an FDIV or FSQRT must have its writeback entries. The want
+that the turn passes on also counts the registers and the writeback entries
+that this cycle's grants free, so a head that a grant wakes is not passed
+over, and the grant reaches only the turn register. The rule
 that lets the only thread that wants the unit use it reads the registered
 scoreboard without this cycle's grants, which keeps it off the
 wakeup-select loop, so a woken head counts there from the next cycle. A

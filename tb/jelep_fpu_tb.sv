@@ -175,6 +175,7 @@ module jelep_fpu_tb;
   int load_gap_percent = 0;
   int load_stray_percent = 0;
   bit load_hold [THREADS];
+  int load_return_delay [THREADS];
   int store_ready_mode = STORE_READY_HIGH;
   int filler_kind [THREADS];
   int filler_count [THREADS];
@@ -906,9 +907,13 @@ module jelep_fpu_tb;
       load_valid = 1'b0;
       return;
     end
+
+    // Pick the next thread owed data. A return delay counts from the first edge that samples load_ready high, and a
+    // load_ready that rose after the last edge is not yet sampled, so that thread waits.
     for (int step = 0; step < THREADS && chosen < 0; step++) begin
       int t = (rr_load + step) % THREADS;
-      if (load_queue[t].size() != 0 && !load_hold[t] && load_ready[t])
+      if (load_queue[t].size() != 0 && !load_hold[t] && load_ready[t]
+          && (load_return_delay[t] == 0 || (load_ready_seen[t] && edge_count + 1 >= load_ready_rise[t] + load_return_delay[t])))
         chosen = t;
       else if (!load_ready[t] && stray < 0)
         stray = t;
@@ -2470,6 +2475,7 @@ module jelep_fpu_tb;
         turn_hold_case(kind, waiting[pair], other[pair]);
     $display("turn_hold: %0d cases passed", 4 * 3);
     turn_chain_case();
+    turn_load_case(2, 5);
   endtask
 
   // Dependent FDIV chain against independent FDIVs
@@ -2540,6 +2546,84 @@ module jelep_fpu_tb;
 
     // Finish the streams, which checks every result
     wait_streams_done("turn_hold chain", CHAIN_PERIOD * 2 * CHAIN_DIVIDES);
+    $display("turn_hold: %s passed at edge %0d", what, edge_count);
+  endtask
+
+  // Return the chain's load data 48 edges after load_ready rises. The FLOAD issues just after its FDIV, whose FP64
+  // result wakes a dependent 35 cycles after the FDIV issues, so the data comes after the grant of that result and
+  // load_ready is high in the grant's cycle.
+  localparam int TURN_LOAD_DELAY = 48;
+
+  // Run a dependent FDIV chain with an FLOAD behind each FDIV on thread a against independent FDIVs of thread b, at
+  // WB_DEPTH 2. While the FLOAD waits for its data, the FDIV result at the grant holds the last free writeback entry,
+  // and the woken FDIV wants the divider only with the entry that the grant frees.
+  task automatic turn_load_case(int a, int b);
+    string what = $sformatf("dependent FDIV chain with FLOADs of thread %0d against independent FDIVs of thread %0d", a, b);
+    int thread [2] = '{a, b};
+    int bound = CHAIN_WINDOW / 2 - 1;
+    int counts [2] = '{0, 0};
+    int waiting [2];
+    logic [3:0] head_code [2];
+    int seen = 0;
+    longint opening;
+    string order = "";
+
+    $display("turn_hold: %s", what);
+
+    // Load the operands
+    push_load(a, 2, 64'h3FF8_0000_0000_0000);
+    push_load(a, 8, 64'h3FEF_EDCB_A987_6543);
+    push_load(b, 11, 64'h4009_21FB_5444_2D18);
+    push_load(b, 12, 64'h4005_BF0A_8B14_5769);
+    wait_streams_done("turn_hold load chain setup", 500);
+
+    // Delay the chain's load returns
+    load_return_delay[a] = TURN_LOAD_DELAY;
+
+    // Queue the divides, an FLOAD behind each of the chain, then the stores of the last results
+    for (int step = 0; step < CHAIN_DIVIDES; step++) begin
+      push_fp(a, OP_FDIV, 2, 2, 8, 0);
+      push_load(a, 5, {32'h10AD_0000 + 32'(a), 32'(step)});
+      push_fp(b, OP_FDIV, step % 2 == 0 ? 9 : 10, step % 2 == 0 ? 11 : 12, step % 2 == 0 ? 12 : 11, 0);
+    end
+    push_store(a, 2);
+    push_store(a, 5);
+    push_store(b, 9);
+    push_store(b, 10);
+
+    // Count the FDIVs that the op port takes once the queues are full. Each one refills the entry of an issue of the
+    // same thread, and the chain's FLOAD issues just after its FDIV, so they come in the divider's order.
+    opening = edge_count + CHAIN_SKIP * CHAIN_PERIOD;
+    for (int i = 0; i < 2; i++) begin
+      waiting[i] = streams.ops[thread[i]].size();
+      head_code[i] = streams.ops[thread[i]][0].code;
+    end
+    while (seen < CHAIN_WINDOW) begin
+      next_drive();
+      if (edge_count > opening + CHAIN_PERIOD * (CHAIN_WINDOW + 2))
+        fail($sformatf("turn_hold: %s: only %0d divides in %0d cycles", what, seen, edge_count - opening));
+      for (int i = 0; i < 2; i++) begin
+        int t = thread[i];
+
+        if (edge_count > opening && streams.ops[t].size() < waiting[i] && head_code[i] == OP_FDIV) begin
+          counts[i]++;
+          order = {order, $sformatf(" %0d", t)};
+          seen++;
+        end
+        waiting[i] = streams.ops[t].size();
+        head_code[i] = (waiting[i] != 0) ? streams.ops[t][0].code : 4'd0;
+      end
+    end
+    $display("turn_hold: divider order%s", order);
+    $display("turn_hold: thread %0d got %0d and thread %0d got %0d of %0d divides (bound %0d each)",
+             a, counts[0], b, counts[1], CHAIN_WINDOW, bound);
+    if (counts[0] < bound || counts[1] < bound)
+      fail($sformatf("R18: turn_hold: %s: thread %0d got %0d and thread %0d got %0d of %0d divides, each needs at least %0d (divider order%s)",
+                     what, a, counts[0], b, counts[1], CHAIN_WINDOW, bound, order));
+
+    // Finish the streams, which checks every result
+    wait_streams_done("turn_hold load chain", CHAIN_PERIOD * 2 * CHAIN_DIVIDES);
+    load_return_delay[a] = 0;
     $display("turn_hold: %s passed at edge %0d", what, edge_count);
   endtask
 
@@ -3047,6 +3131,7 @@ module jelep_fpu_tb;
     for (int t = 0; t < THREADS; t++) begin
       loads_outstanding[t] = 0;
       load_hold[t] = 1'b0;
+      load_return_delay[t] = 0;
       filler_kind[t] = FILL_NONE;
       filler_count[t] = 0;
       thread_stores[t] = 0;
