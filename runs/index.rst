@@ -286,6 +286,16 @@ estimates.
      - 0
      - 7,624.9 (final)
      - `Repaired turns and timed scan enable, signoff-9 <signoff_9.rst>`_
+   * - signoff-10
+     - e210566
+     - ``make signoff`` of the four revisions on the base whose divider turn counts the writeback entry that a grant frees, from a clean checkout; under way
+     - not yet read
+     - not yet read
+     - not yet read
+     - not yet read
+     - not yet read
+     - not yet read
+     - `Divider turn with freed writeback entries, signoff-10 <signoff_10.rst>`_
 
 Cell area is the standard-cell area after scan replacement, which sets the
 outline. Trial synthesis gives the range over the five depths before scan.

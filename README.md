@@ -13,7 +13,13 @@ after it.
 
 ![Final layout of the base, run signoff-3](runs/signoff_3.png)
 
-The head of `main` is signed off for the base and eco2 only. After
+The head of `main` is not signed off. Commit e210566 changes the base RTL
+once more (design review R18): at `WB_DEPTH` 2 a thread whose FDIV result
+was granted while its load was in flight lost the divider turn, because the
+want that the turn passes on counted the writeback entry that the grant
+frees as taken. Every revision is therefore built again, base first, in
+run signoff-10 ([runs/signoff_10.rst](runs/signoff_10.rst)), and the
+figures below are of the RTL before that commit. After
 release 1.1 the base RTL was repaired, so that a thread whose head waits on
 the scoreboard no longer keeps the divider or store turn (design review W11
 and R18), `scan_en` is timed in the `shift` mode (W12), and CI judges the
@@ -66,9 +72,11 @@ a failing test, stated in its commit. Two such changes have been made, and
 the whole flow runs again on each: both reset pins are synchronized on
 assertion as well as release (design review R12, commit 4cf1065), and the
 divider and store turns count only a thread whose head could issue but for
-the turn (W11 and R18, commits 2557530 and 7721c4b, with the failing bench
-phase `turn_hold`). The ECO
-revisions change the RTL only through the patches in `eco/`.
+the turn (W11 and R18, commits 2557530, 7721c4b and e210566, with the
+failing bench phase `turn_hold`). The last of these makes the want that
+the divider turn passes on count the writeback entry that this cycle's
+grant frees. The ECO revisions change the RTL only through the patches in
+`eco/`.
 
 ## Releases
 
