@@ -17,6 +17,33 @@ The base and eco2 of signoff-9 were signed off on the RTL before this
 commit, and its eco1 and eco12 were never finished, so no database of
 signoff-9 is reused.
 
+Base
+----
+
+The stages through the clock tree printed figures close to signoff-9's.
+Synthesis gave 54,290 standard cells against 53,954, since the new term
+moves synthesis's choices across the whole netlist. Each line below is the
+stage's own report, with signoff-9's figure after it::
+
+    synth: cells_standard 54290                         (53954)
+    synth: worst_setup_slack_ps 147.1                   (147.9)
+    place: worst_setup_slack_ps 19.2                    (19.6)
+    place: loop_setup_slack_ps 31.7                     (23.5)
+    place: standard_cells 56976
+    clock_report: loop_setup_slack_ps 77.8              (74.9)
+    clock_report: macro_lead_ps 110.9 to 135.5          (SS)
+    clock_report: macro_lead_ps 64.3 to 88.6            (FF)
+    route: global route overflow 0, setup 20.5 ps, hold 8.4 ps
+
+Stage times (s): synth 143, floorplan 9, pdn 8, scan 10, gpl 341, place
+133, cts 620.
+
+Local CI from a fresh clone of commit 954c9ef, with an empty ``HOME`` and 4
+threads, passed in about 10 minutes beside the run (lock, design, bench,
+coverage and mutants of the base, the three ECO benches, the patch test,
+the flow through global placement, the floorplan check and the early
+sign-off).
+
 Status
 ------
 
