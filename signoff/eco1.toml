@@ -11,7 +11,7 @@ gds = "$eco_build/eco1/final.gds"
 [frozen]
 start = "$flow_dir/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_84516_", "_84526_", "_84542_"]
+except = ["_84805_", "_84825_"]
 reason = "each is a head-gate enable driver that the change upsizes and legalization shifted to fit; no cell moves without a new size"
 
 # added and moved cells, at most 3% of the base's standard cells
