@@ -33,6 +33,10 @@ close $record
 # above TT on the clock leaves. An upsized clock buffer clocks its sinks earlier, which costs their
 # input paths setup, so this comes before the setup repair. The incremental global route must be
 # open while cells change, or the router's callback crashes.
+# Data pins are held to 304 ps, 95% of the kit's 320 ps. The fix reads route.spef, while sign-off
+# extracts the wiring after the fix's own route, which routes every net afresh once a pin loses
+# access. One net read 318.9 ps here and 327.8 ps in sign-off on signoff-10.
+set_max_transition 304 [current_design]
 remove_fillers
 global_route -start_incremental
 flow_upsize_slew_drivers fix_setup 58
