@@ -288,13 +288,13 @@ estimates.
      - `Repaired turns and timed scan enable, signoff-9 <signoff_9.rst>`_
    * - signoff-10
      - e210566
-     - ``make signoff`` of the four revisions on the base whose divider turn counts the writeback entry that a grant frees, from a clean checkout; under way
-     - not yet read
-     - not yet read
-     - not yet read
-     - not yet read
-     - not yet read
-     - not yet read
+     - ``make signoff`` of the four revisions on the base whose divider turn counts the writeback entry that a grant frees, from a clean checkout; base built, sign-off FAIL on ``electrical`` alone (9 pins at up to 327.8 ps slew after the fix's full reroute), mended in 3804dec; eco2 in its timing fix at the time of the record
+     - +16.7 (sign-off)
+     - 0.0
+     - +4.8
+     - 0
+     - 0
+     - 7,732.6 (final)
      - `Divider turn with freed writeback entries, signoff-10 <signoff_10.rst>`_
 
 Cell area is the standard-cell area after scan replacement, which sets the

@@ -1,19 +1,19 @@
 name,figure,value
 jelep_fpu-base,bench_dependent_fma_interval_cycles,8
 jelep_fpu-base,bench_independent_fma_per_1000_cycles,970
-jelep_fpu-base,cell_area_um2,7624.92
+jelep_fpu-base,cell_area_um2,7732.59
 jelep_fpu-base,core_area_um2,24837.8
 jelep_fpu-base,die_area_um2,26247.8
 jelep_fpu-base,excepted_endpoints,8
 jelep_fpu-base,exceptions,5
-jelep_fpu-base,hold_slack_ns,0.005635
+jelep_fpu-base,hold_slack_ns,0.004752
 jelep_fpu-base,max_delays_ns,1.111
 jelep_fpu-base,period_ns,1.111
-jelep_fpu-base,power_mw,99.5597
-jelep_fpu-base,setup_slack_ns,0.009279
-jelep_fpu-base,synth_cells,53954
+jelep_fpu-base,power_mw,99.7293
+jelep_fpu-base,setup_slack_ns,0.016709
+jelep_fpu-base,synth_cells,54290
 jelep_fpu-base,timed_endpoints,33743
-jelep_fpu-base,wire_length_um,509301
+jelep_fpu-base,wire_length_um,511620
 jelep_fpu-eco1,bench_dependent_fma_interval_cycles,8
 jelep_fpu-eco1,bench_independent_fma_per_1000_cycles,970
 jelep_fpu-eco1,cell_area_um2,7755.57

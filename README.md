@@ -17,10 +17,16 @@ The head of `main` is not signed off. Commit e210566 changes the base RTL
 once more (design review R18): at `WB_DEPTH` 2 a thread whose FDIV result
 was granted while its load was in flight lost the divider turn, because the
 want that the turn passes on counted the writeback entry that the grant
-frees as taken. Every revision is therefore built again, base first, in
-run signoff-10 ([runs/signoff_10.rst](runs/signoff_10.rst)), and the
-figures below are of the RTL before that commit. After
-release 1.1 the base RTL was repaired, so that a thread whose head waits on
+frees as taken. Run signoff-10 ([runs/signoff_10.rst](runs/signoff_10.rst)),
+a `make signoff` from a clean checkout at e210566, built the base on it.
+Its sign-off passed 27 checks and failed `electrical` alone: nine loads of
+one net read up to 327.8 ps of slew at SS against 320 ps, after the timing
+fix's full reroute. Commit 3804dec holds data pins to 304 ps in the timing
+fix, so the base is built again from its timing fix, and every ECO revision
+after it. `signoff/pending` lists the miss. The base column below is
+signoff-10's, and the ECO columns are of the RTL before e210566.
+
+After release 1.1 the base RTL was repaired, so that a thread whose head waits on
 the scoreboard no longer keeps the divider or store turn (design review W11
 and R18), `scan_en` is timed in the `shift` mode (W12), and CI judges the
 early sign-off on the placed database (W13). The RTL and constraints of the
@@ -93,32 +99,32 @@ takes 1.3 to 2.4 times as long as on signoff-6's. eco12's sign-off in the
 fourth start failed `frozen` alone, on nine cells that its own timing fix
 resized and legalization shifted and that its `except` list lacked; the
 list was mended (commit 3338b3e) and the fifth start repeated the own
-checks and all four sign-offs with SIGNOFF PASS. `signoff/pending` holds one row, a `tool:` row:
+checks and all four sign-offs with SIGNOFF PASS. `signoff/pending` holds two rows, the base's slew miss in signoff-10 (above) and a `tool:` row:
 
 - `eco12_interaction_run` (a `tool:` row): the sign-off command's bench
   takes twelve runs at most and the base has twelve (tried again with
-  signoff 1.6d: a thirteenth run fails `design` with 'bench/runs: 13 runs
-  (at most 12)'), so the run that meets
+  signoff 1.6d, last on signoff-10's eco12 RTL: a thirteenth run fails
+  `design` with 'bench/runs: 13 runs (at most 12)'), so the run that meets
   a load return with a full writeback queue while the priority decides a
   bank is the phase `priority_backpressure` inside run `wbdepth`, not a run
   of its own. That phase stands in as the project's check: it runs alone
   with `+test=priority_backpressure`, fails on eco1-only and on eco2-only
   RTL, and passes on eco12's.
 
-The ECO revisions' `[frozen]` except lists are renewed for the new base from
-signoff-9's step reports. eco2's list holds the change's own registers, the
-four tie cells that it removes, and six cells that its timing fix resized
-and legalization moved. eco1's change on the new base upsized eight
-head-gate enable drivers and legalization moved three of them, which eco1's
-list names. eco12's list names all nine, as the step report on its change
-database found them. Cells that the timing fixes of eco1 and eco12 move are
-added once those revisions are built.
+The ECO revisions' `[frozen]` except lists name cells of one base build,
+and are renewed from the step reports of signoff-10's change databases.
+eco2's list holds the change's own registers and the four tie cells that it
+removes. eco1's change upsizes head-gate enable drivers, and legalization
+moved two of them, which eco1's list names. eco12's list names all six.
+Cells that a revision's timing fix moves are added once its final database
+exists.
 
 ## Targets and results
 
-Each column is one revision. The base and eco2 columns are from run
-signoff-9 (commit 6731c9b; the base signed off at 65f33cb, eco2 at aa9f9f1),
-on the repaired RTL. The eco1 column is from run signoff-5 (begun at commit
+Each column is one revision. The base column is from run signoff-10
+(commit e210566), whose base sign-off failed `electrical` alone. The eco2
+column is from run signoff-9 (commit 6731c9b, signed off at aa9f9f1), on
+the RTL before e210566. The eco1 column is from run signoff-5 (begun at commit
 ac10b95 and resumed at 7128786 and 37b8813), and the eco12 column is from
 run signoff-7 (built at e308818 and c374a1f, signed off at b379ffc, see
 [runs/eco12_1.rst](runs/eco12_1.rst)). Those two are release 1.1's
@@ -126,38 +132,38 @@ figures, on the release 1.1 base and RTL. Timing is `signoff`'s, on
 parasitics that it extracts from the final layout, with 5% derates and the
 register file's typical-only Liberty derated by 10%, so every figure on a
 path through the macros is an estimate. The base's worst setup path at SS
-ends at a register-file macro's write port, so its +9.3 ps is an estimate.
+runs inside the FMA (`u_fma.x2_b_significand[47]` to `u_fma.x3_operand_b[64]`).
 Loop and macro-lead figures come from the project's clock report on the
 final database, as `make signoff` runs it.
 
-| Target | Required | base (signoff-9) | eco1 (release 1.1) | eco2 (signoff-9) | eco12 (release 1.1) |
+| Target | Required | base (signoff-10) | eco1 (release 1.1) | eco2 (signoff-9) | eco12 (release 1.1) |
 | --- | --- | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C), setup in func | 1.111 ns, slack >= 0 | +9.3 ps (estimate) | +14.9 ps | +20.0 ps | +17.2 ps |
-| Setup at TT and FF, func | >= 0 | +161.9, +222.0 ps | +165.3, +230.7 ps | +163.2, +224.7 ps | +154.1, +221.0 ps |
-| Setup at SS, shift | >= 0 | +749.2 ps | +744.7 ps | +751.0 ps | +741.2 ps |
-| Hold at SS, TT and FF, func | >= 0 | +11.1, +9.2, +5.6 ps | +9.2, +11.8, +5.0 ps | +14.6, +11.6, +6.8 ps | +8.2, +11.5, +5.3 ps |
-| Hold at SS, TT and FF, shift | >= 0 | +11.1, +9.2, +5.6 ps | +11.0, +11.7, +5.0 ps | +14.6, +11.6, +6.8 ps | +8.3, +11.4, +5.1 ps |
-| Wakeup-select loop at SS | >= +50 ps in the base, positive in eco1 | +106.7 ps | +87.9 ps | +98.7 ps | +78.2 ps |
-| Macro clock lead (R8) | 45 ps at FF to 200 ps at SS | 70.0 to 91.8 ps at FF, 123.1 to 142.0 ps at SS | 62.0 to 87.1, 115.6 to 139.3 ps | 69.7 to 91.8, 122.6 to 142.0 ps | 62.8 to 87.9, 116.6 to 140.4 ps |
-| Register clock skew, mean latency at SS | | 73.2 ps, 306.2 ps | 54.3 ps, 303.0 ps | 73.0 ps, 306.4 ps | 54.3 ps, 304.1 ps |
-| Clock slew at TT | <= 60 ps | 51.0 ps | 50.0 ps | 51.2 ps | 50.1 ps |
-| Port skew at SS | from the mean, at most 55.6 ps in func and 500 ps in shift (sign-off's bar) | 28.8 ps in func, 36.9 ps in shift | 28.3 ps | 28.6 ps in func, 36.7 ps in shift | 28.4 ps |
+| Core clock at SS (0.63 V, 100 C), setup in func | 1.111 ns, slack >= 0 | +16.7 ps | +14.9 ps | +20.0 ps | +17.2 ps |
+| Setup at TT and FF, func | >= 0 | +163.9, +229.8 ps | +165.3, +230.7 ps | +163.2, +224.7 ps | +154.1, +221.0 ps |
+| Setup at SS, shift | >= 0 | +742.5 ps | +744.7 ps | +751.0 ps | +741.2 ps |
+| Hold at SS, TT and FF, func | >= 0 | +18.2, +13.6, +4.8 ps | +9.2, +11.8, +5.0 ps | +14.6, +11.6, +6.8 ps | +8.2, +11.5, +5.3 ps |
+| Hold at SS, TT and FF, shift | >= 0 | +18.2, +14.1, +4.8 ps | +11.0, +11.7, +5.0 ps | +14.6, +11.6, +6.8 ps | +8.3, +11.4, +5.1 ps |
+| Wakeup-select loop at SS | >= +50 ps in the base, positive in eco1 | +81.9 ps | +87.9 ps | +98.7 ps | +78.2 ps |
+| Macro clock lead (R8) | 45 ps at FF to 200 ps at SS | 63.3 to 92.0 ps at FF, 117.5 to 146.5 ps at SS | 62.0 to 87.1, 115.6 to 139.3 ps | 69.7 to 91.8, 122.6 to 142.0 ps | 62.8 to 87.9, 116.6 to 140.4 ps |
+| Register clock skew, mean latency at SS | | 67.8 ps, 305.5 ps | 54.3 ps, 303.0 ps | 73.0 ps, 306.4 ps | 54.3 ps, 304.1 ps |
+| Clock slew at TT | <= 60 ps | 52.2 ps | 50.0 ps | 51.2 ps | 50.1 ps |
+| Port skew at SS | from the mean, at most 55.6 ps in func and 500 ps in shift (sign-off's bar) | 38.4 ps in func, 38.4 ps in shift | 28.3 ps | 28.6 ps in func, 36.7 ps in shift | 28.4 ps |
 | Independent FMAs, eight threads | >= 875 per 1000 cycles | 970 | 970 | 970 | 970 |
 | Dependent FMA interval | <= 11 cycles | 8; 9 with a load return swept against each wakeup (R14) | 8 | 8 | 8 |
 | RTL coverage | >= 90% of lines and branches | 99.9%, 99.5% | 99.9%, 99.5% | 99.9%, 99.5% | 99.9%, 99.5% |
 | Mutants caught | 26 of 30, 14 of 20 control | 100%, 95% (1 survivor) | 100%, 100% on the changed modules | 97%, 95% on the changed modules (2 clock-gate survivors, listed) | 100%, 95% on the changed modules (1 clock-gate survivor, listed) |
 | Equivalence | `equiv` and `rtl` against the revision's RTL | 6 of 6, 6 of 6 | 6 of 6, 6 of 6 (patched RTL) | 6 of 6, 6 of 6 (patched RTL) | 6 of 6, 6 of 6 (patched RTL) |
-| Cells | 59,500 in the layout, within 5% | 53,954 synthesized, 59,284 placed | 55,763 synthesized, 60,393 placed | 54,619 synthesized, 59,381 placed | 55,681 synthesized, 60,491 placed |
+| Cells | 59,500 in the layout, within 5% | 54,290 synthesized, 59,458 placed | 55,763 synthesized, 60,393 placed | 54,619 synthesized, 59,381 placed | 55,681 synthesized, 60,491 placed |
 | ECO cells added and moved | <= 3% of the base's standard cells | | 845 added, 10 moved (resized), 1.44% | 101 added, 4 removed, 6 moved (resized), 0.18% | this step 845 added, 10 moved (resized), 1.43% of eco2; both steps 947 added, 4 removed, 19 moved (resized), 1.62% |
 | Scan | 16 chains within 10%, shift passes | 16 of 383 | 16 of 383 | 16 of 383 to 389 | 16 of 383 to 389 |
-| SLVT share | <= 35% of cells | 12.4% | 14.8% | 12.4% | 14.8% |
+| SLVT share | <= 35% of cells | 13.2% | 14.8% | 12.4% | 14.8% |
 | Outline | about 3:2, fixed at freeze | 198.396 x 132.300 um, 26,248 um2 | same, frozen | same, frozen | same, frozen |
-| Utilization | 46% at start | 46.0% at floorplan, 48.5% final | 49.1% final | 48.6% final | 49.1% final |
+| Utilization | 46% at start | 46.0% at floorplan, 49.0% final | 49.1% final | 48.6% final | 49.1% final |
 | Keep-out | about 6% at the northeast corner, no cells, no M1 to M7 | 39.69 um, 6.00%, empty | same, empty | same, empty | same, empty |
 | Static IR drop | <= 2.5% per rail | 1.54% (estimate) | 1.54% (estimate) | 1.54% (estimate) | 1.54% (estimate) |
-| Power | | 99.6 mW, 79.8 mW in macros (estimate) | 99.9 mW (estimate) | 99.6 mW (estimate) | 99.9 mW (estimate) |
-| Routing, DRC, LVS | clean | 509,301 um, 0 markers, DRC and LVS pass | 525,522 um, DRC and LVS pass | 512,537 um, DRC and LVS pass | 527,144 um, DRC and LVS pass |
-| Sign-off | SIGNOFF PASS | PASS, 28 checks; release PASS, 29 | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 |
+| Power | | 99.7 mW, 79.8 mW in macros (estimate) | 99.9 mW (estimate) | 99.6 mW (estimate) | 99.9 mW (estimate) |
+| Routing, DRC, LVS | clean | 511,620 um, 0 markers, DRC and LVS pass | 525,522 um, DRC and LVS pass | 512,537 um, DRC and LVS pass | 527,144 um, DRC and LVS pass |
+| Sign-off | SIGNOFF PASS | FAIL on `electrical` alone (9 pins at up to 327.8 ps against 320 ps at SS, pending), 27 checks pass | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 |
 
 The cell figure of about 50,000 was the requirement's estimate. A trial
 synthesis by unit found the FMA, the divider, the select and the queues
