@@ -142,6 +142,9 @@ The pending ``tool:`` row was tried again with signoff 1.6d on eco12's
 patched RTL and bench with the interaction as a thirteenth run: ``design``
 failed with 'bench/runs: 13 runs (at most 12)', so the row stays.
 
+Local CI from a fresh clone of commit 7d57372, with an empty ``HOME`` and 4
+threads, passed in about 11 minutes.
+
 Status
 ------
 
