@@ -14,9 +14,10 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
     "u_load_list.backpressure*", "u_regs.error_backpressure*", "u_regs.write_backpressure_bit*",
     "u_regs.clear_backpressure*", "u_regs.s_axi_rdata[8]*", "u_regs.s_axi_rdata[9]*", "u_regs.s_axi_rdata[10]*",
-    "u_regs.s_axi_rdata[11]*", "_99133__2", "_99134__3", "_99135__4", "_99136__5"
+    "u_regs.s_axi_rdata[11]*", "_99133__2", "_99134__3", "_99135__4", "_99136__5",
+    "_52356_", "fanout8367", "fanout9332", "place4128", "place4173", "rebuffer9456"
 ]
-reason = "the eleven new registers are sinks that the change adds to existing clock leaves, and the four tie cells that held ERROR_STATUS bits 11 to 8 low in the base give way to the new read-data registers; no cell moves without a new size"
+reason = "the eleven new registers are sinks that the change adds to existing clock leaves, and the four tie cells that held ERROR_STATUS bits 11 to 8 low in the base give way to the new read-data registers, and the last six are cells that the timing fix's setup sizing resized and its legalization shifted to fit; no cell moves without a new size"
 
 # added and moved cells, at most 3% of the base's standard cells
 [[goal]]
