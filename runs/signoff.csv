@@ -1,19 +1,19 @@
 name,figure,value
 jelep_fpu-base,bench_dependent_fma_interval_cycles,8
 jelep_fpu-base,bench_independent_fma_per_1000_cycles,970
-jelep_fpu-base,cell_area_um2,7732.59
+jelep_fpu-base,cell_area_um2,7732.65
 jelep_fpu-base,core_area_um2,24837.8
 jelep_fpu-base,die_area_um2,26247.8
 jelep_fpu-base,excepted_endpoints,8
 jelep_fpu-base,exceptions,5
-jelep_fpu-base,hold_slack_ns,0.004752
+jelep_fpu-base,hold_slack_ns,0.00527
 jelep_fpu-base,max_delays_ns,1.111
 jelep_fpu-base,period_ns,1.111
-jelep_fpu-base,power_mw,99.7293
-jelep_fpu-base,setup_slack_ns,0.016709
+jelep_fpu-base,power_mw,99.7268
+jelep_fpu-base,setup_slack_ns,0.017718
 jelep_fpu-base,synth_cells,54290
 jelep_fpu-base,timed_endpoints,33743
-jelep_fpu-base,wire_length_um,511620
+jelep_fpu-base,wire_length_um,511560
 jelep_fpu-eco1,bench_dependent_fma_interval_cycles,8
 jelep_fpu-eco1,bench_independent_fma_per_1000_cycles,970
 jelep_fpu-eco1,cell_area_um2,7755.57
@@ -50,18 +50,18 @@ jelep_fpu-eco12,timed_endpoints,27566
 jelep_fpu-eco12,wire_length_um,527144
 jelep_fpu-eco2,bench_dependent_fma_interval_cycles,8
 jelep_fpu-eco2,bench_independent_fma_per_1000_cycles,970
-jelep_fpu-eco2,cell_area_um2,7637.94
+jelep_fpu-eco2,cell_area_um2,7745.36
 jelep_fpu-eco2,core_area_um2,24837.8
 jelep_fpu-eco2,die_area_um2,26247.8
-jelep_fpu-eco2,eco_changed_cells_pct,0.180487
-jelep_fpu-eco2,eco_moved_not_resized,-6
+jelep_fpu-eco2,eco_changed_cells_pct,0.179959
+jelep_fpu-eco2,eco_moved_not_resized,-16
 jelep_fpu-eco2,excepted_endpoints,8
 jelep_fpu-eco2,exceptions,5
-jelep_fpu-eco2,hold_slack_ns,0.006791
+jelep_fpu-eco2,hold_slack_ns,0.005208
 jelep_fpu-eco2,max_delays_ns,1.111
 jelep_fpu-eco2,period_ns,1.111
-jelep_fpu-eco2,power_mw,99.5782
-jelep_fpu-eco2,setup_slack_ns,0.019992
-jelep_fpu-eco2,synth_cells,54619
+jelep_fpu-eco2,power_mw,99.7445
+jelep_fpu-eco2,setup_slack_ns,0.016495
+jelep_fpu-eco2,synth_cells,54889
 jelep_fpu-eco2,timed_endpoints,33806
-jelep_fpu-eco2,wire_length_um,512537
+jelep_fpu-eco2,wire_length_um,512969
