@@ -454,7 +454,7 @@ showed it and what became of it.
        the wakeup-select loop. The turn passes on the want with the grant
        (R18). The base RTL is changed and the whole flow runs again, with
        the ECO revisions on the new base.
-     - Bench run ``fairness``, phase ``turn_hold``; signoff-9
+     - Bench run ``fairness``, phase ``turn_hold``; signoff-9 and signoff-11
    * - W12
      - The shift constraints held ``scan_en`` at 1 by case analysis and the
        functional constraints at 0, so no sign-off mode timed the
@@ -462,7 +462,7 @@ showed it and what became of it.
        1.8 ns at SS behind the pin (place-2).
      - ``scan_en`` is free in ``shift`` with the scan budget of 3,000 ps,
        so its tree is timed for setup and hold against the 10 ns clock.
-     - signoff-9, ``shift`` at SS and FF
+     - signoff-9 and signoff-11, ``shift`` at SS and FF
    * - W13
      - CI ran ``signoff run --early`` on the scan-replaced floorplan, before
        global placement, where the chains are unstitched and no standard

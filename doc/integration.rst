@@ -369,17 +369,17 @@ cycle. Sign-off of signoff-3 gives it +524.9 ps of setup slack at SS and
 
 The op port has little margin beyond its budget. In release 1.1 its worst
 path ran from ``op_code[1]`` to a clock-gate enable of thread 7's op queue
-with +0.07 ps of slack in sign-off. In the repaired base of run signoff-9 no
-op-port path is among the five worst of the core clock at SS, the fifth of
-which has +22.9 ps, and the block's worst path ends at a register-file
-write port with +9.3 ps (an estimate on the macro's typical-only model).
+with +0.07 ps of slack in sign-off. In the repaired base of run signoff-11
+no op-port path is among the five worst of the core clock at SS, the fifth
+of which has +18.8 ps, and the block's worst path runs inside the divider
+with +17.7 ps.
 An op input that arrives later than 500 ps after the mean clock arrival can
 fail timing. In signoff-3 the worst output was ``store_valid`` with +77.6 ps
 at SS. The scan ports are timed at 3 ns in the ``shift`` mode.
 
-Hold inside the block has little margin at FF: +5.6 ps in the repaired base
-(signoff-9), and +5.2 ps in eco2 and +5.0 ps in eco1 of release 1.1, in the
-sign-off of the block alone. eco12's figure is
+Hold inside the block has little margin at FF: +5.3 ps in the repaired base
+and +5.2 ps in its eco2 (signoff-11), and +5.0 ps in eco1 of release 1.1,
+in the sign-off of the block alone. eco12's figure is
 in the run record "Release 1.1 run, signoff-7". The Liberty views
 time only the boundary. Time the core flat at FF as well, with the block's
 netlist and SPEF, and check hold inside the block there, because the slew

@@ -296,6 +296,16 @@ estimates.
      - 0
      - 7,732.6 (final)
      - `Divider turn with freed writeback entries, signoff-10 <signoff_10.rst>`_
+   * - signoff-11
+     - d768e98
+     - signoff-10's checkout and build resumed with the timing fix holding data pins to 304 ps of slew; base SIGNOFF PASS (28 checks, at f18eb1d) and release PASS (29), eco2 SIGNOFF PASS (29, at 3f6bc88) and release PASS (30, at 7485d1e); eco12 in its timing fix and eco1 waiting at the time of the record
+     - +17.7 (sign-off)
+     - 0.0
+     - +5.3
+     - 0
+     - 0
+     - 7,732.7 (final)
+     - `Base slew held below the limit, signoff-11 <signoff_11.rst>`_
 
 Cell area is the standard-cell area after scan replacement, which sets the
 outline. Trial synthesis gives the range over the five depths before scan.

@@ -11,66 +11,36 @@ implemented flat in ASAP7 at 900 MHz, with the RTL in SystemVerilog,
 synthesis through OpenROAD-flow-scripts and the project's own Tcl stages
 after it.
 
-![Final layout of the base, run signoff-3](runs/signoff_3.png)
+![Final layout of the base, run signoff-11](runs/signoff_11.png)
 
-The head of `main` is not signed off. Commit e210566 changes the base RTL
-once more (design review R18): at `WB_DEPTH` 2 a thread whose FDIV result
-was granted while its load was in flight lost the divider turn, because the
-want that the turn passes on counted the writeback entry that the grant
-frees as taken. Run signoff-10 ([runs/signoff_10.rst](runs/signoff_10.rst)),
-a `make signoff` from a clean checkout at e210566, built the base on it.
-Its sign-off passed 27 checks and failed `electrical` alone: nine loads of
-one net read up to 327.8 ps of slew at SS against 320 ps, after the timing
-fix's full reroute. Commit 3804dec holds data pins to 304 ps in the timing
-fix, so the base is built again from its timing fix, and every ECO revision
-after it. `signoff/pending` lists the miss. The base column below is
-signoff-10's, and the ECO columns are of the RTL before e210566.
+The head of `main` is signed off for the base and eco2, and not yet for
+eco12 and eco1. Since release 1.1 the base RTL has changed so that a
+thread whose head waits on the scoreboard no longer keeps the divider or
+store turn, and a head that a writeback grant wakes, with the entry that
+the grant frees, counts at once when the divider turn passes (design review
+W11 and R18). `scan_en` is timed in the `shift` mode (W12), and CI judges
+the early sign-off on the placed database (W13). Every revision is
+therefore built again on the new base. Run signoff-11
+([runs/signoff_11.rst](runs/signoff_11.rst)) is one `make signoff
+THREADS=8` from a clean checkout, begun at commit e210566 as run signoff-10
+([runs/signoff_10.rst](runs/signoff_10.rst)) and resumed in the same
+checkout and build folder at d768e98, which holds data pins to 304 ps of
+slew in the timing fix.
 
-After release 1.1 the base RTL was repaired, so that a thread whose head waits on
-the scoreboard no longer keeps the divider or store turn (design review W11
-and R18), `scan_en` is timed in the `shift` mode (W12), and CI judges the
-early sign-off on the placed database (W13). The RTL and constraints of the
-base change, so every revision is built again on the new base. Run
-signoff-9, one `make signoff` from a clean checkout at commit 6731c9b
-([runs/signoff_9.rst](runs/signoff_9.rst)), gave the base SIGNOFF PASS
-with 28 checks (at 65f33cb, which only drops a stale pending row) and
-`signoff run --release` PASS with 29, with setup at SS +9.3 ps, hold at FF
-+5.6 ps and the wakeup-select loop at +106.7 ps. eco2, built on that base,
-gave SIGNOFF PASS with 29 checks and `--release` PASS with 30 at aa9f9f1,
-which renews its `[frozen]` except list. eco12 and eco1 are not yet built or signed off on the new
-base. eco12's change route read the wakeup-select loop at +37.4 ps at SS,
-against +62.1 ps in release 1.1, with its timing fix still to run. Their columns below are release 1.1's, of the old base and RTL, and
-the release 1.1 sign-off does not cover their current RTL.
-
-Releases 1.0 and 1.1 are signed off. One `make signoff THREADS=8` from a clean
-checkout (run signoff-5) built the base and both ECO revisions to GDS and
-hand-off views, gave SIGNOFF PASS on all three (base with 28 checks, eco1
-and eco2 with 29 each) and passed every project check. `signoff run
---release` then passed on all three on the same build (base with 29
-checks, eco1 and eco2 with 30 each), with `signoff/pending` empty, and
-release 1.0 is tagged `v1.0`. Release 1.1 adds revision eco12, with both
-changes: run signoff-7, one `make signoff` from a clean checkout resumed in
-the same folder, gave SIGNOFF PASS on base, eco1, eco2 and eco12 and passed
-every project check, `signoff run --release` passed on all four, and
-release 1.1 is tagged `v1.1` (see Releases below).
-
-- The run began at commit ac10b95 and was stopped twice at the end of a
-  time slot on the build machine. Each time it was started again in the
-  same checkout and build folder, after a pull of 7128786 and then of
-  37b8813, which change documents and the text of `signoff/pending` only.
-  A stage is rebuilt only when the content of its inputs changes, so each
-  start went on from the first stage that had not finished. The three
-  starts took 5 h 17 min, about 5 h 35 min and 3 h 27 min on 8 threads. On the
-  faster machine of signoff-3 the whole run takes about 7 h
-  ([runs/signoff_4.rst](runs/signoff_4.rst)).
-- **base**: setup at SS passes with 0.07 ps to spare in sign-off, where
-  OpenROAD read 11.7 ps, so the margin is not what the closure aimed for.
-  Every sign-off figure equals that of signoff-3 (commit ad128b7), the
-  first clean build of the base.
-- **eco1** (writeback priority) and **eco2** (back-pressure flag) start
-  each on its own from the base's final database of the same run. Their
-  sign-off figures equal those of runs eco1-2 and eco2-2, which built them
-  on the final database of signoff-3.
+- **base**: SIGNOFF PASS with 28 checks (at f18eb1d, which only removes
+  the pending row of signoff-10's slew miss) and `signoff run --release`
+  PASS with 29 (at 7485d1e, which records signoff-11's figures), with setup at SS +17.7 ps, hold at FF +5.3 ps and the
+  wakeup-select loop at +82.5 ps.
+- **eco2**: SIGNOFF PASS with 29 checks (at 3f6bc88, which adds the six
+  cells that its timing fix resized and shifted to its `[frozen]` except
+  list) and `signoff run --release` PASS with 30 (at 7485d1e), with setup at SS
+  +16.5 ps, hold at FF +5.2 ps and the loop at +113.7 ps.
+- **eco12** and **eco1** are not yet signed off on the new base. eco12's
+  change, on eco2's final database, routed with 0 markers and the loop at
+  +71.8 ps at SS, and its timing fix was running when these figures were
+  written. eco1 routes after it. Their columns below are release 1.1's, of
+  the old base and RTL, and the release 1.1 sign-off does not cover their
+  current RTL.
 
 The RTL is frozen, with the outline below fixed in `flow/floorplan.tcl`.
 After freeze an RTL change needs a reason from a report, a review finding or
@@ -79,10 +49,9 @@ the whole flow runs again on each: both reset pins are synchronized on
 assertion as well as release (design review R12, commit 4cf1065), and the
 divider and store turns count only a thread whose head could issue but for
 the turn (W11 and R18, commits 2557530, 7721c4b and e210566, with the
-failing bench phase `turn_hold`). The last of these makes the want that
-the divider turn passes on count the writeback entry that this cycle's
-grant frees. The ECO revisions change the RTL only through the patches in
-`eco/`.
+failing bench phase `turn_hold`). The ECO revisions change the RTL only
+through the patches in `eco/`. No ECO or metal-change script or patch has
+become unneeded with the new layout.
 
 ## Releases
 
@@ -91,15 +60,10 @@ grant frees. The ECO revisions change the RTL only through the patches in
 | 1.0 (tag `v1.0`) | b0fa56e | run signoff-5, `make signoff` and `signoff run --release` on each revision ([runs/signoff_4.rst](runs/signoff_4.rst)) | base, eco1, eco2 | first release |
 | 1.1 (tag `v1.1`) | the commit that adds this row, after b83648c | run signoff-7, `make signoff` from a clean checkout, begun at d839135 and resumed in the same checkout and build folder at 4f438c7, e308818, c374a1f and b379ffc, SIGNOFF PASS on all four in its fifth start, then `signoff run --release` on each revision ([runs/signoff_7.rst](runs/signoff_7.rst), [runs/eco12_1.rst](runs/eco12_1.rst)) | base, eco1, eco2, eco12 | revision eco12 with both changes; the ECO stages take start, patches and outputs by revision and apply patches with no fuzz; grid and macro freeze check and step report on every ECO revision; flow reports name their parasitics and leave out figures read without them; priority report (the base's layout is unchanged) |
 
-The base, eco1 and eco2 build in release 1.1 from the same RTL, constraints,
-patches and timing-fix steps as in release 1.0, with the same sign-off
-figures. Run signoff-7 signed off all four revisions in one `make signoff`
-that was resumed four times in the same folder on a machine where a stage
-takes 1.3 to 2.4 times as long as on signoff-6's. eco12's sign-off in the
-fourth start failed `frozen` alone, on nine cells that its own timing fix
-resized and legalization shifted and that its `except` list lacked; the
-list was mended (commit 3338b3e) and the fifth start repeated the own
-checks and all four sign-offs with SIGNOFF PASS. `signoff/pending` holds two rows, the base's slew miss in signoff-10 (above) and a `tool:` row:
+Release 1.0 was signed off by run signoff-5 and release 1.1 by run
+signoff-7, each with SIGNOFF PASS on every revision and `signoff run
+--release` PASS on each. Their sign-off covers the RTL of their tags, not
+the head. `signoff/pending` holds one row, a `tool:` row:
 
 - `eco12_interaction_run` (a `tool:` row): the sign-off command's bench
   takes twelve runs at most and the base has twelve (tried again with
@@ -112,58 +76,59 @@ checks and all four sign-offs with SIGNOFF PASS. `signoff/pending` holds two row
   RTL, and passes on eco12's.
 
 The ECO revisions' `[frozen]` except lists name cells of one base build,
-and are renewed from the step reports of signoff-10's change databases.
-eco2's list holds the change's own registers and the four tie cells that it
-removes. eco1's change upsizes head-gate enable drivers, and legalization
-moved two of them, which eco1's list names. eco12's list names all six.
-Cells that a revision's timing fix moves are added once its final database
-exists.
+and are renewed from the step reports of signoff-11's databases. eco2's
+list holds the change's own registers, the four tie cells that it removes
+and six cells that its timing fix resized and legalization shifted. eco1's
+change upsizes head-gate enable drivers, and legalization moved two of
+them, which eco1's list names. eco12's list names all twelve. Cells that
+eco1's and eco12's own timing fixes move are added once their final
+databases exist.
 
 ## Targets and results
 
-Each column is one revision. The base column is from run signoff-10
-(commit e210566), whose base sign-off failed `electrical` alone. The eco2
-column is from run signoff-9 (commit 6731c9b, signed off at aa9f9f1), on
-the RTL before e210566. The eco1 column is from run signoff-5 (begun at commit
-ac10b95 and resumed at 7128786 and 37b8813), and the eco12 column is from
-run signoff-7 (built at e308818 and c374a1f, signed off at b379ffc, see
-[runs/eco12_1.rst](runs/eco12_1.rst)). Those two are release 1.1's
-figures, on the release 1.1 base and RTL. Timing is `signoff`'s, on
+Each column is one revision. The base and eco2 columns are from run
+signoff-11 (built at e210566 and d768e98, signed off at f18eb1d and
+3f6bc88), on the head's RTL. The eco1 column is from run signoff-5 (begun
+at commit ac10b95 and resumed at 7128786 and 37b8813), and the eco12
+column is from run signoff-7 (built at e308818 and c374a1f, signed off at
+b379ffc, see [runs/eco12_1.rst](runs/eco12_1.rst)). Those two are release
+1.1's figures, on the release 1.1 base and RTL. Timing is `signoff`'s, on
 parasitics that it extracts from the final layout, with 5% derates and the
 register file's typical-only Liberty derated by 10%, so every figure on a
-path through the macros is an estimate. The base's worst setup path at SS
-runs inside the FMA (`u_fma.x2_b_significand[47]` to `u_fma.x3_operand_b[64]`).
+path through the macros is an estimate. The worst setup path at SS of the
+base and eco2 runs inside the divider (`u_div.state[0]` to
+`u_div.multiple_one[22]`).
 Loop and macro-lead figures come from the project's clock report on the
 final database, as `make signoff` runs it.
 
-| Target | Required | base (signoff-10) | eco1 (release 1.1) | eco2 (signoff-9) | eco12 (release 1.1) |
+| Target | Required | base (signoff-11) | eco1 (release 1.1) | eco2 (signoff-11) | eco12 (release 1.1) |
 | --- | --- | --- | --- | --- | --- |
-| Core clock at SS (0.63 V, 100 C), setup in func | 1.111 ns, slack >= 0 | +16.7 ps | +14.9 ps | +20.0 ps | +17.2 ps |
-| Setup at TT and FF, func | >= 0 | +163.9, +229.8 ps | +165.3, +230.7 ps | +163.2, +224.7 ps | +154.1, +221.0 ps |
-| Setup at SS, shift | >= 0 | +742.5 ps | +744.7 ps | +751.0 ps | +741.2 ps |
-| Hold at SS, TT and FF, func | >= 0 | +18.2, +13.6, +4.8 ps | +9.2, +11.8, +5.0 ps | +14.6, +11.6, +6.8 ps | +8.2, +11.5, +5.3 ps |
-| Hold at SS, TT and FF, shift | >= 0 | +18.2, +14.1, +4.8 ps | +11.0, +11.7, +5.0 ps | +14.6, +11.6, +6.8 ps | +8.3, +11.4, +5.1 ps |
-| Wakeup-select loop at SS | >= +50 ps in the base, positive in eco1 | +81.9 ps | +87.9 ps | +98.7 ps | +78.2 ps |
-| Macro clock lead (R8) | 45 ps at FF to 200 ps at SS | 63.3 to 92.0 ps at FF, 117.5 to 146.5 ps at SS | 62.0 to 87.1, 115.6 to 139.3 ps | 69.7 to 91.8, 122.6 to 142.0 ps | 62.8 to 87.9, 116.6 to 140.4 ps |
-| Register clock skew, mean latency at SS | | 67.8 ps, 305.5 ps | 54.3 ps, 303.0 ps | 73.0 ps, 306.4 ps | 54.3 ps, 304.1 ps |
-| Clock slew at TT | <= 60 ps | 52.2 ps | 50.0 ps | 51.2 ps | 50.1 ps |
-| Port skew at SS | from the mean, at most 55.6 ps in func and 500 ps in shift (sign-off's bar) | 38.4 ps in func, 38.4 ps in shift | 28.3 ps | 28.6 ps in func, 36.7 ps in shift | 28.4 ps |
+| Core clock at SS (0.63 V, 100 C), setup in func | 1.111 ns, slack >= 0 | +17.7 ps | +14.9 ps | +16.5 ps | +17.2 ps |
+| Setup at TT and FF, func | >= 0 | +166.0, +230.3 ps | +165.3, +230.7 ps | +152.5, +217.5 ps | +154.1, +221.0 ps |
+| Setup at SS, shift | >= 0 | +742.8 ps | +744.7 ps | +745.0 ps | +741.2 ps |
+| Hold at SS, TT and FF, func | >= 0 | +17.0, +14.4, +5.3 ps | +9.2, +11.8, +5.0 ps | +20.1, +14.2, +5.2 ps | +8.2, +11.5, +5.3 ps |
+| Hold at SS, TT and FF, shift | >= 0 | +17.0, +14.2, +5.3 ps | +11.0, +11.7, +5.0 ps | +20.1, +14.2, +5.2 ps | +8.3, +11.4, +5.1 ps |
+| Wakeup-select loop at SS | >= +50 ps in the base, positive in eco1 | +82.5 ps | +87.9 ps | +113.7 ps | +78.2 ps |
+| Macro clock lead (R8) | 45 ps at FF to 200 ps at SS | 63.0 to 92.0 ps at FF, 117.2 to 146.6 ps at SS | 62.0 to 87.1, 115.6 to 139.3 ps | 63.1 to 92.1, 117.3 to 146.7 ps | 62.8 to 87.9, 116.6 to 140.4 ps |
+| Register clock skew, mean latency at SS | | 67.6 ps, 304.6 ps | 54.3 ps, 303.0 ps | 67.5 ps, 304.8 ps | 54.3 ps, 304.1 ps |
+| Clock slew at TT | <= 60 ps | 53.2 ps | 50.0 ps | 53.1 ps | 50.1 ps |
+| Port skew at SS | from the mean, at most 55.6 ps in func and 500 ps in shift (sign-off's bar) | 38.1 ps in func, 38.1 ps in shift | 28.3 ps | 38.2 ps in func, 38.2 ps in shift | 28.4 ps |
 | Independent FMAs, eight threads | >= 875 per 1000 cycles | 970 | 970 | 970 | 970 |
 | Dependent FMA interval | <= 11 cycles | 8; 9 with a load return swept against each wakeup (R14) | 8 | 8 | 8 |
 | RTL coverage | >= 90% of lines and branches | 99.9%, 99.5% | 99.9%, 99.5% | 99.9%, 99.5% | 99.9%, 99.5% |
 | Mutants caught | 26 of 30, 14 of 20 control | 100%, 95% (1 survivor) | 100%, 100% on the changed modules | 97%, 95% on the changed modules (2 clock-gate survivors, listed) | 100%, 95% on the changed modules (1 clock-gate survivor, listed) |
 | Equivalence | `equiv` and `rtl` against the revision's RTL | 6 of 6, 6 of 6 | 6 of 6, 6 of 6 (patched RTL) | 6 of 6, 6 of 6 (patched RTL) | 6 of 6, 6 of 6 (patched RTL) |
-| Cells | 59,500 in the layout, within 5% | 54,290 synthesized, 59,458 placed | 55,763 synthesized, 60,393 placed | 54,619 synthesized, 59,381 placed | 55,681 synthesized, 60,491 placed |
+| Cells | 59,500 in the layout, within 5% | 54,290 synthesized, 59,458 placed | 55,763 synthesized, 60,393 placed | 54,889 synthesized, 59,555 placed | 55,681 synthesized, 60,491 placed |
 | ECO cells added and moved | <= 3% of the base's standard cells | | 845 added, 10 moved (resized), 1.44% | 101 added, 4 removed, 6 moved (resized), 0.18% | this step 845 added, 10 moved (resized), 1.43% of eco2; both steps 947 added, 4 removed, 19 moved (resized), 1.62% |
 | Scan | 16 chains within 10%, shift passes | 16 of 383 | 16 of 383 | 16 of 383 to 389 | 16 of 383 to 389 |
-| SLVT share | <= 35% of cells | 13.2% | 14.8% | 12.4% | 14.8% |
+| SLVT share | <= 35% of cells | 13.2% | 14.8% | 13.2% | 14.8% |
 | Outline | about 3:2, fixed at freeze | 198.396 x 132.300 um, 26,248 um2 | same, frozen | same, frozen | same, frozen |
-| Utilization | 46% at start | 46.0% at floorplan, 49.0% final | 49.1% final | 48.6% final | 49.1% final |
+| Utilization | 46% at start | 46.0% at floorplan, 49.0% final | 49.1% final | 49.0% final | 49.1% final |
 | Keep-out | about 6% at the northeast corner, no cells, no M1 to M7 | 39.69 um, 6.00%, empty | same, empty | same, empty | same, empty |
 | Static IR drop | <= 2.5% per rail | 1.54% (estimate) | 1.54% (estimate) | 1.54% (estimate) | 1.54% (estimate) |
-| Power | | 99.7 mW, 79.8 mW in macros (estimate) | 99.9 mW (estimate) | 99.6 mW (estimate) | 99.9 mW (estimate) |
-| Routing, DRC, LVS | clean | 511,620 um, 0 markers, DRC and LVS pass | 525,522 um, DRC and LVS pass | 512,537 um, DRC and LVS pass | 527,144 um, DRC and LVS pass |
-| Sign-off | SIGNOFF PASS | FAIL on `electrical` alone (9 pins at up to 327.8 ps against 320 ps at SS, pending), 27 checks pass | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 |
+| Power | | 99.7 mW, 79.8 mW in macros (estimate) | 99.9 mW (estimate) | 99.7 mW (estimate) | 99.9 mW (estimate) |
+| Routing, DRC, LVS | clean | 511,560 um, 0 markers, DRC and LVS pass | 525,522 um, DRC and LVS pass | 512,969 um, DRC and LVS pass | 527,144 um, DRC and LVS pass |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks; release PASS, 29 | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 |
 
 The cell figure of about 50,000 was the requirement's estimate. A trial
 synthesis by unit found the FMA, the divider, the select and the queues
