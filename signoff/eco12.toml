@@ -16,9 +16,10 @@ except = [
     "u_load_list.backpressure*", "u_regs.error_backpressure*", "u_regs.write_backpressure_bit*",
     "u_regs.clear_backpressure*", "u_regs.s_axi_rdata[8]*", "u_regs.s_axi_rdata[9]*", "u_regs.s_axi_rdata[10]*",
     "u_regs.s_axi_rdata[11]*", "_99133__2", "_99134__3", "_99135__4", "_99136__5", "_84805_", "_84825_",
-    "_52356_", "fanout8367", "fanout9332", "place4128", "place4173", "rebuffer9456"
+    "_52356_", "fanout8367", "fanout9332", "place4128", "place4173", "rebuffer9456",
+    "_67497_", "_70238_", "fanout8368", "place4134"
 ]
-reason = "eco2's eleven new registers are sinks added to existing clock leaves, its four tie cells that held ERROR_STATUS bits 11 to 8 low in the base give way to the new read-data registers, _84805_ and _84825_ are head-gate enable drivers that eco1's change upsizes and legalization shifted to fit, and the last six are cells that eco2's timing fix resized and legalization shifted; no cell moves without a new size"
+reason = "eco2's eleven new registers are sinks added to existing clock leaves, its four tie cells that held ERROR_STATUS bits 11 to 8 low in the base give way to the new read-data registers, _84805_ and _84825_ are head-gate enable drivers that eco1's change upsizes and legalization shifted to fit, the next six are cells that eco2's timing fix resized and legalization shifted, and the last four are cells that eco12's own timing fix resized and legalization shifted; no cell moves without a new size"
 
 # added and moved cells of both steps, at most 3% of the base's standard cells
 [[goal]]
