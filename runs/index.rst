@@ -298,7 +298,7 @@ estimates.
      - `Divider turn with freed writeback entries, signoff-10 <signoff_10.rst>`_
    * - signoff-11
      - d768e98
-     - signoff-10's checkout and build resumed with the timing fix holding data pins to 304 ps of slew; base SIGNOFF PASS (28 checks, at f18eb1d) and release PASS (29), eco2 SIGNOFF PASS (29, at 3f6bc88) and release PASS (30, at 7485d1e); eco12 in its timing fix and eco1 waiting at the time of the record
+     - signoff-10's checkout and build resumed with the timing fix holding data pins to 304 ps of slew; base SIGNOFF PASS (28 checks, at f18eb1d) and release PASS (29), eco2 SIGNOFF PASS (29, at 3f6bc88) and release PASS (30, at 7485d1e); eco12 routed and in sign-off, eco1 waiting, at the time of the record
      - +17.7 (sign-off)
      - 0.0
      - +5.3

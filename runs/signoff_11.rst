@@ -161,9 +161,18 @@ named the same two moved drivers as in signoff-10::
 Status
 ------
 
+eco12's incremental fix route ended with 0 markers after 2,245 s, without
+DRT-1231. The step report of its final database against the base's found
+four more cells that its own fix resized and legalization shifted
+(``_67497_``, ``_70238_``, ``fanout8368``, ``place4134``), which commit
+dc6ff4d adds to its list after its sign-off in ``make signoff`` had
+begun::
+
+    cells_added 946, cells_removed 4, cells_resized 119, cells_moved 12
+
 The base and eco2 are signed off on the head's RTL, each with
-``signoff run --release`` PASS. eco12's timing fix was routing when this
-record was written, and eco1's routes follow it in the same run. Once
-their final databases exist, their step reports give any cell that their
-own timing fixes move for the ``[frozen]`` lists, and then each is signed
-off and checked with ``--release``.
+``signoff run --release`` PASS. eco12's sign-off was running when this
+record was written, on the list without those four cells, and eco1's
+routes follow in the same run. eco1's step report on its final database
+gives any cell that its fix moves, and then each revision is signed off
+and checked with ``--release``.

@@ -37,8 +37,8 @@ slew in the timing fix.
   +16.5 ps, hold at FF +5.2 ps and the loop at +113.7 ps.
 - **eco12** and **eco1** are not yet signed off on the new base. eco12's
   change, on eco2's final database, routed with 0 markers and the loop at
-  +71.8 ps at SS, and its timing fix was running when these figures were
-  written. eco1 routes after it. Their columns below are release 1.1's, of
+  +71.8 ps at SS, and its timing fix routed with 0 markers. Its sign-off
+  was running when these figures were written. eco1 routes after it. Their columns below are release 1.1's, of
   the old base and RTL, and the release 1.1 sign-off does not cover their
   current RTL.
 
@@ -80,9 +80,9 @@ and are renewed from the step reports of signoff-11's databases. eco2's
 list holds the change's own registers, the four tie cells that it removes
 and six cells that its timing fix resized and legalization shifted. eco1's
 change upsizes head-gate enable drivers, and legalization moved two of
-them, which eco1's list names. eco12's list names all twelve. Cells that
-eco1's and eco12's own timing fixes move are added once their final
-databases exist.
+them, which eco1's list names. eco12's list names all twelve and four
+more that its own timing fix resized and legalization shifted. Cells that
+eco1's timing fix moves are added once its final database exists.
 
 ## Targets and results
 
