@@ -298,14 +298,24 @@ estimates.
      - `Divider turn with freed writeback entries, signoff-10 <signoff_10.rst>`_
    * - signoff-11
      - d768e98
-     - signoff-10's checkout and build resumed with the timing fix holding data pins to 304 ps of slew; base SIGNOFF PASS (28 checks, at f18eb1d) and release PASS (29), eco2 SIGNOFF PASS (29, at 3f6bc88) and release PASS (30, at 7485d1e); eco12 routed and in sign-off, eco1 waiting, at the time of the record
+     - signoff-10's checkout and build resumed with the timing fix holding data pins to 304 ps of slew; base SIGNOFF PASS (28 checks, at f18eb1d) and release PASS (29), eco2 SIGNOFF PASS (29, at 3f6bc88) and release PASS (30, at 7485d1e); eco12 routed, its sign-off unfinished and eco1 not routed when the build folder was lost
      - +17.7 (sign-off)
      - 0.0
      - +5.3
      - 0
      - 0
-     - 7,732.7 (final)
+     - 7,732.6 (final)
      - `Base slew held below the limit, signoff-11 <signoff_11.rst>`_
+   * - signoff-12
+     - c39e60e
+     - clean checkout; base and eco2 equal to signoff-11, base SIGNOFF PASS (27 checks, ``lock`` not applicable in the checkout's folder) and release PASS (29), eco2 SIGNOFF PASS (29) and release PASS (30); eco12 in its routes and eco1 waiting at the time of the record
+     - +17.7 (sign-off)
+     - 0.0
+     - +5.3
+     - 0
+     - 0
+     - 7,732.6 (final)
+     - `Head rebuilt from a clean checkout, signoff-12 <signoff_12.rst>`_
 
 Cell area is the standard-cell area after scan replacement, which sets the
 outline. Trial synthesis gives the range over the five depths before scan.

@@ -170,9 +170,9 @@ begun::
 
     cells_added 946, cells_removed 4, cells_resized 119, cells_moved 12
 
-The base and eco2 are signed off on the head's RTL, each with
-``signoff run --release`` PASS. eco12's sign-off was running when this
-record was written, on the list without those four cells, and eco1's
-routes follow in the same run. eco1's step report on its final database
-gives any cell that its fix moves, and then each revision is signed off
-and checked with ``--release``.
+The base and eco2 were signed off, each with ``signoff run --release``
+PASS. The run ended there: its build folder was lost with its machine
+while eco12's sign-off, on the list without those four cells, was running
+and before eco1's routes had begun, so neither has a result from this run.
+Run signoff-12 (`Head rebuilt from a clean checkout, signoff-12
+<signoff_12.rst>`_) builds every revision again.

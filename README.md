@@ -13,34 +13,34 @@ after it.
 
 ![Final layout of the base, run signoff-11](runs/signoff_11.png)
 
-The head of `main` is signed off for the base and eco2, and not yet for
+The head of `main` is signed off for the base and eco2, and not for
 eco12 and eco1. Since release 1.1 the base RTL has changed so that a
 thread whose head waits on the scoreboard no longer keeps the divider or
 store turn, and a head that a writeback grant wakes, with the entry that
 the grant frees, counts at once when the divider turn passes (design review
 W11 and R18). `scan_en` is timed in the `shift` mode (W12), and CI judges
 the early sign-off on the placed database (W13). Every revision is
-therefore built again on the new base. Run signoff-11
-([runs/signoff_11.rst](runs/signoff_11.rst)) is one `make signoff
-THREADS=8` from a clean checkout, begun at commit e210566 as run signoff-10
-([runs/signoff_10.rst](runs/signoff_10.rst)) and resumed in the same
-checkout and build folder at d768e98, which holds data pins to 304 ps of
-slew in the timing fix.
+therefore built again on the new base. Run signoff-12
+([runs/signoff_12.rst](runs/signoff_12.rst)) is one `make signoff
+THREADS=8` from a clean checkout of commit c39e60e with an empty build
+folder. Its base and eco2 equal those of run signoff-11
+([runs/signoff_11.rst](runs/signoff_11.rst)) in every stage result and
+sign-off figure.
 
-- **base**: SIGNOFF PASS with 28 checks (at f18eb1d, which only removes
-  the pending row of signoff-10's slew miss) and `signoff run --release`
-  PASS with 29 (at 7485d1e, which records signoff-11's figures), with setup at SS +17.7 ps, hold at FF +5.3 ps and the
-  wakeup-select loop at +82.5 ps.
-- **eco2**: SIGNOFF PASS with 29 checks (at 3f6bc88, which adds the six
-  cells that its timing fix resized and shifted to its `[frozen]` except
-  list) and `signoff run --release` PASS with 30 (at 7485d1e), with setup at SS
-  +16.5 ps, hold at FF +5.2 ps and the loop at +113.7 ps.
-- **eco12** and **eco1** are not yet signed off on the new base. eco12's
-  change, on eco2's final database, routed with 0 markers and the loop at
-  +71.8 ps at SS, and its timing fix routed with 0 markers. Its sign-off
-  was running when these figures were written. eco1 routes after it. Their columns below are release 1.1's, of
-  the old base and RTL, and the release 1.1 sign-off does not cover their
-  current RTL.
+- **base**: SIGNOFF PASS with 27 checks in `make signoff` (`lock` not
+  applicable in the clean checkout's folder) and `signoff run --release`
+  PASS with 29, `lock` and `record` among them, with setup at SS +17.7 ps,
+  hold at FF +5.3 ps and the wakeup-select loop at +82.5 ps.
+- **eco2**: SIGNOFF PASS with 29 checks and `signoff run --release`
+  PASS with 30, with setup at SS +16.5 ps, hold at FF +5.2 ps and the loop
+  at +113.7 ps.
+- **eco12** and **eco1** are not signed off on the head's RTL. Their last
+  finished sign-off is run signoff-7's, at commit b379ffc (release 1.1),
+  and it covers the RTL and constraints before the mends of W11, R18 and
+  W12. When these figures were written, signoff-12 had routed eco12's
+  change with 0 markers and was running its timing fix, and eco1 was
+  waiting for its routes. Their columns below are release 1.1's, of the
+  old base and RTL.
 
 The RTL is frozen, with the outline below fixed in `flow/floorplan.tcl`.
 After freeze an RTL change needs a reason from a report, a review finding or
@@ -87,8 +87,8 @@ eco1's timing fix moves are added once its final database exists.
 ## Targets and results
 
 Each column is one revision. The base and eco2 columns are from run
-signoff-11 (built at e210566 and d768e98, signed off at f18eb1d and
-3f6bc88), on the head's RTL. The eco1 column is from run signoff-5 (begun
+signoff-12, built and signed off at c39e60e on the head's RTL, whose
+figures equal run signoff-11's. The eco1 column is from run signoff-5 (begun
 at commit ac10b95 and resumed at 7128786 and 37b8813), and the eco12
 column is from run signoff-7 (built at e308818 and c374a1f, signed off at
 b379ffc, see [runs/eco12_1.rst](runs/eco12_1.rst)). Those two are release
@@ -101,7 +101,7 @@ base and eco2 runs inside the divider (`u_div.state[0]` to
 Loop and macro-lead figures come from the project's clock report on the
 final database, as `make signoff` runs it.
 
-| Target | Required | base (signoff-11) | eco1 (release 1.1) | eco2 (signoff-11) | eco12 (release 1.1) |
+| Target | Required | base (signoff-12) | eco1 (release 1.1) | eco2 (signoff-12) | eco12 (release 1.1) |
 | --- | --- | --- | --- | --- | --- |
 | Core clock at SS (0.63 V, 100 C), setup in func | 1.111 ns, slack >= 0 | +17.7 ps | +14.9 ps | +16.5 ps | +17.2 ps |
 | Setup at TT and FF, func | >= 0 | +166.0, +230.3 ps | +165.3, +230.7 ps | +152.5, +217.5 ps | +154.1, +221.0 ps |
@@ -128,7 +128,7 @@ final database, as `make signoff` runs it.
 | Static IR drop | <= 2.5% per rail | 1.54% (estimate) | 1.54% (estimate) | 1.54% (estimate) | 1.54% (estimate) |
 | Power | | 99.7 mW, 79.8 mW in macros (estimate) | 99.9 mW (estimate) | 99.7 mW (estimate) | 99.9 mW (estimate) |
 | Routing, DRC, LVS | clean | 511,560 um, 0 markers, DRC and LVS pass | 525,522 um, DRC and LVS pass | 512,969 um, DRC and LVS pass | 527,144 um, DRC and LVS pass |
-| Sign-off | SIGNOFF PASS | PASS, 28 checks; release PASS, 29 | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 |
+| Sign-off | SIGNOFF PASS | PASS, 27 checks (`lock` not applicable); release PASS, 29 | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 |
 
 The cell figure of about 50,000 was the requirement's estimate. A trial
 synthesis by unit found the FMA, the divider, the select and the queues
